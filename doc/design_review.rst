@@ -1,0 +1,157 @@
+===========================
+Eisenach-WGU Design Review
+===========================
+
+1 Findings
+==========
+
+The plan was reviewed before any design work by working concrete cases
+through it step by step: the schedule and data path, limits and mode
+changes, and the budgets. Only faults shown by a failing case were kept. A
+second review covered the plan as fixed, and its three cases are listed
+after the first review's twelve findings.
+
+The findings are listed in the following table. Runs named +test=... are
+runs of the top testbench. The model check is the reference model's own
+bench against the hand-worked cases. Whether a run passes is recorded with
+the runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two back-to-back jobs. The gradient pipeline took the sign vector when
+       job n+1 started, 16 cycles before the activation pipeline took its
+       own copy. A write in that window gave the two operands different
+       vectors, and all 256 results were wrong.
+     - high
+     - The sign vector, pass count and reseed bit are latched once per job,
+       with its first gradient block, and travel with the job.
+     - +test=jobs (next vector written at every offset of the 16-cycle
+       window)
+   * - R2
+     - Gradient block (0, k+1) reached tile 0 on the same edge as the
+       activation block (0, k) that carried the swap pulse, so token block k
+       was multiplied with the gradients of token block k+1.
+     - high
+     - Every block carries a bank bit (k mod 2) and the columns read the
+       bank that the activation block names. No swap pulse. Both paths have
+       equal depth to every column.
+     - RTL assertions of equal depth and of the 12-cycle feeder latency,
+       +test=rows
+   * - R3
+     - Each pipeline started a pass when its own pair was full. One idle
+       activation beat made the lead 17 cycles and row 0 was wrong for the
+       pass. Waiting for both pairs instead cost 16 cycles a pass (241 per
+       cycle).
+     - high
+     - One issue sequencer issues activation block n with gradient block
+       n + 16, and both pipelines stall together.
+     - +test=stalls +seed=1, +test=stalls +seed=2
+   * - R4
+     - A pair does 256 reads and 256 writes in 512 cycles. A registered full
+       flag and a late ``tready`` lost one to three cycles per pass (254 to
+       255.5 per cycle).
+     - medium
+     - ``tready`` from a credit count ahead of the release, a skid buffer in
+       front of the macros, and the pass issued from the write counter.
+     - +test=workload (macs_per_cycle of exactly 256 over several passes)
+   * - R5
+     - Configuration registers behind clock gates that opened only on a
+       write saw no edge during ``cfg_rst_n``. They stayed unknown, so
+       ``irq`` was unknown after reset, and a configuration reset alone kept
+       the old values.
+     - high
+     - Every clock gate is enabled while its domain's reset is asserted.
+     - four-state reset simulation, +test=cfg_reset (every register read
+       after the reset)
+   * - R6
+     - The ``clk`` side did not know the phase of ``cfg_clk``. A one-cycle
+       status strobe on the wrong ``clk`` edge was never seen, and a start
+       strobe was seen on two ``clk`` edges and started two jobs.
+     - high
+     - The phase comes from a ``cfg_clk`` toggle flop sampled on ``clk``,
+       and every event crosses as a phase-qualified pulse or a held level.
+     - +test=phase (START and NONFINITE at both alignments)
+   * - R7
+     - ``rst_n`` alone in mid-traffic. A START write completed while the job
+       control was in reset and was lost. The stream's write counter
+       restarted inside a pass, so every later pass was shifted.
+     - medium
+     - AXI4-Lite writes to job control are held off while the core is in
+       reset. After ``rst_n`` each stream drops beats to a pass boundary and
+       counts them (replaced by arming, second review case 1).
+     - +test=core_reset (reset at beat 100 with a START pending, access in
+       the first cycle after it)
+   * - R8
+     - The buffer macros at about 1.6 W/mm2 dropped 2.7% with point feeds on
+       50 um bumps, against a 2.0% share for the top, while a block fed over
+       its own straps dropped about 0.2%.
+     - medium
+     - The 3% is shared as 0.5% in the tile and 2.5% at the top, and bumps
+       are modelled as feeds over their pads.
+     - static IR drop at both levels in sign-off, IR-drop summation script
+   * - R9
+     - The stage widths give 5,000 to 6,500 flops and 25,000 to 30,000
+       cells for the top, against 3,500 flops in the plan. The macros' 50 ps
+       hold on about 1,100 inputs needs hold buffers in every macro channel.
+     - low
+     - The estimate was recounted, the top has six chains on ``clk``, and
+       every macro channel keeps room for hold buffers.
+     - first synthesis of both levels (cell and flop counts in the runs
+       table), floorplan check (chains)
+   * - R10
+     - A 57 x 114 um tile is not a whole number of rows and sites, and
+       columns 67 um apart put six of the eight copies' pins off the top's
+       M3, M5 and M7 tracks.
+     - low
+     - The outline is whole rows and sites, and tile origins step by
+       multiples of 0.576 um.
+     - floorplan check (tile origins and pin tracks)
+   * - R11
+     - "The north row, then the south row" could be read as 32 beats from
+       each row in turn, which drains a tile in 32 cycles instead of 64.
+     - low
+     - Beats alternate between the rows, and the specification gives the
+       order as a table.
+     - +test=rows (every field of every beat against the model), model
+       check (result order cases)
+   * - R12
+     - The plan allowed M/6 to round to a zero scale, which cannot occur,
+       because a nonzero block has M of at least 1024.
+     - low
+     - The case was removed. Only an all-zero block has a zero scale.
+     - +test=limits, model check (all-zero block, M = 1024)
+   * - Second review, case 1
+     - ``rst_n`` with the two streams one pass apart. Dropping beats to the
+       next TLAST on each stream kept a pass on one stream that the other
+       had dropped, so every later job paired the wrong passes.
+     - high
+     - After ``rst_n`` each stream is disarmed and accepts nothing until
+       software arms it with the number of passes it must discard (zero
+       after power-up).
+     - +test=core_reset (streams one pass apart, re-arm with discard
+       counts, next job bit-exact)
+   * - Second review, case 2
+     - Parameters staged for the next job were taken only when a job issued
+       its first gradient block. A write after START but before that block
+       changed the job that had been started.
+     - high
+     - START copies the staged registers into a one-entry queue in the core
+       domain. A START while the queue is full is held off.
+     - +test=jobs (START queue and held-off START)
+   * - Second review, case 3
+     - Events crossing as toggles. A ``cfg_rst_n`` alone cleared the
+       receiving flop but not the sending one, so the next event after an
+       odd count was lost and a false event appeared after an even one.
+     - medium
+     - No toggle crossing is used anywhere. Events cross as phase-qualified
+       pulses or held levels, and events during a configuration reset are
+       dropped.
+     - +test=cfg_reset (after odd and even event counts), +test=phase
