@@ -1,0 +1,43 @@
+# ============================================================================
+# tools.mk : tool commands and their options
+# ============================================================================
+# Every run is pinned to THREADS, so that results repeat exactly.
+
+THREADS          := 4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_RUN         = gatesyn tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+PNR_RUN           = laypnr -exit -no_splash -no_init -threads $(THREADS)
+FLOW_HOOKS       := tools/hooks
+LOG_CHECK         = tools/log_check.sh
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+EQUIV_RUN         = tools/equiv.sh
+EQUIV_WALL_S     := 1800
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+SIM_RUN           = poppy sim
+
+# ----------------------------------------------------------------------------
+# Installation
+# ----------------------------------------------------------------------------
+TOOL_COMMANDS    := gatesyn laypnr eqcheck poppy
+
+.PHONY: tools-present tool-versions
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
+	done
+
+tool-versions:
+	@gatesyn --version; laypnr --version; eqcheck --version; poppy --version
