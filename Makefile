@@ -1,0 +1,213 @@
+# ============================================================================
+# Makefile : Eisenach-WGU build, layout and checks
+# ============================================================================
+# Each stage writes its database under build/<level>/ and is redone only when
+# the content of its inputs changes: a stage's stamp file holds a hash of its
+# inputs and settings, and is rewritten only when that hash changes.
+
+SHELL            := /bin/bash
+.SHELLFLAGS      := -o pipefail -c
+.DEFAULT_GOAL    := all
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/common/platform.mk
+
+SIGNOFF          := signoff
+PYTHON           ?= $(or $(PYTHON_EXE),python3)
+
+export PLATFORM_DIR
+export FLOW_COMMON := flow/common
+export FLOW_HOOKS
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# $(call content_stamp,FILES,SETTINGS) is the recipe of a stamp target that
+# depends on FORCE and on the targets among FILES.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: all FORCE
+FORCE:
+
+# ============================================================================
+# Tile (wgu_tile)
+# ============================================================================
+TILE             := build/wgu_tile
+TILE_RTL         := rtl/wgu_pkg.sv rtl/wgu_clock_gate.sv rtl/wgu_full_adder.sv \
+                    rtl/wgu_half_adder.sv rtl/wgu_csa_tree.sv rtl/wgu_tile_column.sv \
+                    rtl/wgu_fp32_accum.sv rtl/wgu_result_shadow.sv rtl/wgu_tile.sv
+TILE_SDC         := constraints/wgu_tile_func.sdc
+TILE_SETTINGS    := flow/tile/settings.tcl flow/tile/pdn.tcl flow/tile/pins.order
+LAYOUT_SETTINGS   = $(LEF_FILES) $(SLOW_LIB_FILES) $(CELL_DONT_USE)
+
+tile_layout_env   = RESULTS_DIR=$(TILE) REPORTS_DIR=$(TILE)/reports \
+                    LEVEL_DIR=flow/tile LEVEL_SETTINGS=flow/tile/settings.tcl \
+                    DESIGN=wgu_tile NETLIST=$(TILE)/1_synth.v SDC_FILE=$(TILE_SDC) \
+                    LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIB_FILES)" \
+                    DONT_USE="$(CELL_DONT_USE)"
+
+.PHONY: tile tile-synth tile-floorplan tile-place tile-equiv tile-check tile-early tile-picture
+all: tile
+tile: tile-place tile-equiv tile-check tile-early tile-views
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-place: $(TILE)/3_place.odb
+tile-equiv: $(TILE)/equiv/passed
+tile-early: $(TILE)/early.passed
+tile-picture: $(TILE)/reports/3_place.png
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(TILE)/stamps/synth: FORCE
+	$(call content_stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk flow/common/platform.mk,$(SLOW_LIB_FILES) $(SYNTH_DONT_USE))
+
+$(TILE)/1_synth.v: $(TILE)/stamps/synth
+	@mkdir -p $(TILE)/logs $(TILE)/reports
+	SYNTH_TOP=wgu_tile SYNTH_SOURCES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) \
+	SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_EXTRA_LIBS= SYNTH_BLACKBOXES= \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(TILE)/synth_stages \
+	SYNTH_REPORTS=$(TILE)/reports THREADS=$(THREADS) \
+	$(SYNTH_RUN) 2>&1 | tee $(TILE)/logs/1_synth.log > /dev/null
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, taps, power grid, pins, scan flops
+# ----------------------------------------------------------------------------
+$(TILE)/stamps/floorplan: $(TILE)/1_synth.v FORCE
+	$(call content_stamp,$(TILE)/1_synth.v $(TILE_SDC) $(TILE_SETTINGS) $(addprefix flow/common/,setup.tcl floorplan.tcl pins.tcl scan_swap.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl),$(LAYOUT_SETTINGS))
+
+$(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan
+	@mkdir -p $(TILE)/logs
+	$(tile_layout_env) $(PNR_RUN) flow/common/floorplan.tcl 2>&1 | tee $(TILE)/logs/2_floorplan.log > /dev/null
+	$(LOG_CHECK) $(TILE)/logs/2_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Placement: scan chains, timing-driven placement, repair, checks
+# ----------------------------------------------------------------------------
+$(TILE)/stamps/place: $(TILE)/2_floorplan.odb FORCE
+	$(call content_stamp,$(TILE)/2_floorplan.odb $(TILE_SDC) $(TILE_SETTINGS) $(addprefix flow/common/,setup.tcl place.tcl scan_stitch.tcl checks.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl),$(LAYOUT_SETTINGS))
+
+$(TILE)/3_place.odb: $(TILE)/stamps/place
+	@mkdir -p $(TILE)/logs
+	$(tile_layout_env) $(PNR_RUN) flow/common/place.tcl 2>&1 | tee $(TILE)/logs/3_place.log > /dev/null
+	$(LOG_CHECK) $(TILE)/logs/3_place.log
+	@cat $(TILE)/reports/place_summary.txt
+
+$(TILE)/3_place.def $(TILE)/3_place.v $(TILE)/3_place_functional.v: $(TILE)/3_place.odb ;
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+$(TILE)/stamps/equiv: $(TILE)/3_place_functional.v FORCE
+	$(call content_stamp,$(TILE)/3_place_functional.v $(TILE_RTL) tools/equiv.sh tools/tools.mk,$(SLOW_LIB_FILES))
+
+$(TILE)/equiv/passed: $(TILE)/stamps/equiv
+	@mkdir -p $(TILE)/logs
+	rm -f $@
+	EQUIV_DIR=$(TILE)/equiv EQUIV_TOP=wgu_tile EQUIV_RTL="$(TILE_RTL)" \
+	EQUIV_NETLIST=$(TILE)/3_place_functional.v EQUIV_STAGES=$(TILE)/synth_stages \
+	EQUIV_LIBS="$(SLOW_LIB_FILES)" EQUIV_CLOCKS=clk EQUIV_CONSTANTS=scan_en=0 \
+	EQUIV_REMOVE=scan_out EQUIV_IGNORED="TAPCELL_ASAP7_75t_R" \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) THREADS=$(THREADS) \
+	$(EQUIV_RUN) 2>&1 | tee $(TILE)/logs/4_equiv.log > /dev/null
+	@tail -1 $(TILE)/logs/4_equiv.log
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of the specification
+# ----------------------------------------------------------------------------
+tile_check_env    = LEVEL_DIR=flow/tile LEVEL_SETTINGS=flow/tile/settings.tcl \
+                    CHECK_DB=$(TILE)/3_place.odb \
+                    CHECK_UTILIZATION=0.58 CHECK_ASPECT=2.0 CHECK_X_STEP=0.576 \
+                    CHECK_PIN_EDGE=south CHECK_PIN_LAYERS="M3 M5" \
+                    CHECK_PIN_ORDER=flow/tile/pins.order \
+                    CHECK_TOP_LAYER=M6 CHECK_TOP_SUPPLY_LAYER=M6 \
+                    CHECK_SCAN_CHAINS=4 CHECK_SCAN_MAX_LENGTH=1000
+
+.PHONY: tile-check
+tile-check: $(TILE)/3_place.odb
+	$(tile_check_env) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 \
+	    | tee $(TILE)/logs/check_floorplan.log | sed -n '/^  \|^MISS\|^FLOORPLAN/p'
+
+# ----------------------------------------------------------------------------
+# Sign-off constraints and taps of the placed tile
+# ----------------------------------------------------------------------------
+$(TILE)/stamps/early: $(TILE)/3_place.def FORCE
+	$(call content_stamp,$(TILE)/3_place.def $(TILE_SDC) constraints/wgu_tile_shift.sdc signoff/wgu_tile.toml signoff/wgu_tile.limits.toml designs/wgu_tile.json,)
+
+$(TILE)/early.passed: $(TILE)/stamps/early
+	rm -f $@
+	$(SIGNOFF) run signoff/wgu_tile.toml --early $(TILE)/3_place.def
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Views for the top: abstract and timing models of the placed tile
+# ----------------------------------------------------------------------------
+# These come from the placement on ideal clocks, so the top can start before
+# the tile is routed; its clock latency is not in them yet.
+TILE_VIEW_SOURCE := 3_place
+
+$(TILE)/stamps/views: $(TILE)/3_place.odb FORCE
+	$(call content_stamp,$(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE_SDC) flow/common/views.tcl flow/common/setup.tcl,$(LAYOUT_SETTINGS) $(FAST_LIB_FILES))
+
+$(TILE)/wgu_tile.lef $(TILE)/wgu_tile_slow.lib: $(TILE)/stamps/views
+	$(tile_layout_env) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_NAME=wgu_tile_slow \
+	VIEW_LIB=$(TILE)/wgu_tile_slow.lib VIEW_LEF=$(TILE)/wgu_tile.lef \
+	$(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/5_views_slow.log > /dev/null
+	$(LOG_CHECK) $(TILE)/logs/5_views_slow.log
+
+$(TILE)/wgu_tile_fast.lib: $(TILE)/stamps/views
+	$(tile_layout_env) LIB_FILES="$(FAST_LIB_FILES)" VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+	VIEW_NAME=wgu_tile_fast VIEW_LIB=$@ \
+	$(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/5_views_fast.log > /dev/null
+	$(LOG_CHECK) $(TILE)/logs/5_views_fast.log
+
+.PHONY: tile-views
+tile-views: $(TILE)/wgu_tile.lef $(TILE)/wgu_tile_slow.lib $(TILE)/wgu_tile_fast.lib
+
+# ----------------------------------------------------------------------------
+# Picture of the placed tile
+# ----------------------------------------------------------------------------
+$(TILE)/reports/3_place.png: $(TILE)/3_place.def flow/common/picture.py
+	LEF_FILES="$(LEF_FILES)" PICTURE_DEF=$(TILE)/3_place.def PICTURE_PNG=$@ \
+	$(PYTHON) flow/common/picture.py > $(TILE)/logs/picture.log 2>&1
+
+# ============================================================================
+# Top (wgu)
+# ============================================================================
+# The top's own make file defines its stages, with 'top' for all of them, and
+# top-early and top-check for continuous integration.
+-include flow/top/top.mk
+
+ifneq ($(wildcard flow/top/top.mk),)
+all: top
+endif
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Run with make -k, so that one failure does not hide the others.
+CI               := build/ci
+
+.PHONY: ci ci-tile-signoff ci-tile-flow ci-top-signoff ci-top-flow
+ci: ci-tile-signoff ci-tile-flow ci-top-signoff ci-top-flow
+
+ci-tile-signoff:
+	$(SIGNOFF) run signoff/wgu_tile.toml --only lock,design,bench --out $(CI)/signoff_wgu_tile
+
+ci-tile-flow: tile-place tile-equiv tile-check tile-early tile-views
+
+ci-top-signoff:
+ifneq ($(wildcard signoff/wgu.toml),)
+	$(SIGNOFF) run signoff/wgu.toml --only lock,design,bench --out $(CI)/signoff_wgu
+endif
+
+ci-top-flow:
+ifneq ($(wildcard flow/top/top.mk),)
+	$(MAKE) top-early top-check
+endif

@@ -1,0 +1,48 @@
+# ============================================================================
+# setup.tcl : common start of every layout stage
+# ============================================================================
+
+set results  $::env(RESULTS_DIR)
+set reports  $::env(REPORTS_DIR)
+set platform $::env(PLATFORM_DIR)
+file mkdir $results $reports
+
+source $::env(LEVEL_SETTINGS)
+
+# Tool-specific settings live in hook files outside the flow.
+proc hook {name} {
+    set file [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $file]} {
+        uplevel #0 [list source $file]
+    }
+}
+
+proc read_physical {} {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+}
+
+proc read_timing {} {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
+}
+
+proc read_libraries {} {
+    read_physical
+    read_timing
+}
+
+# The flow leaves scan enable free, so that shift paths get hold repair.
+proc read_constraints {} {
+    set ::free_scan_enable 1
+    read_sdc $::env(SDC_FILE)
+    set_dont_use $::env(DONT_USE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    hook after_constraints
+}
+
+proc um {value} {
+    expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}

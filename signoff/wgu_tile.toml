@@ -1,0 +1,55 @@
+# ============================================================================
+# wgu_tile.toml : sign-off configuration of the tile
+# ============================================================================
+include = "signoff/wgu_tile.limits.toml"
+design  = "designs/wgu_tile.json"
+
+[files]
+synth = "build/wgu_tile/1_synth.v"
+def   = "build/wgu_tile/6_final.def"
+gds   = "build/wgu_tile/6_final.gds"
+
+# The top testbench that tests the tile in place also holds the buffer macros.
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/wgu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wgu_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The top keeps 565 ps of each tile port's cycle, as the constraints state.
+[[timing.port]]
+name      = ["act_*", "grad_*", "res_*", "rst_n", "scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first placement; the RTL ties scan_out low"
