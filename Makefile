@@ -153,7 +153,7 @@ $(TILE)/early.passed: $(TILE)/stamps/early
 TILE_VIEW_SOURCE := 3_place
 
 $(TILE)/stamps/views: $(TILE)/3_place.odb FORCE
-	$(call content_stamp,$(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE_SDC) flow/common/views.tcl flow/common/setup.tcl,$(LAYOUT_SETTINGS) $(FAST_LIB_FILES))
+	$(call content_stamp,$(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE_SDC) flow/common/views.tcl flow/common/setup.tcl,$(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
 
 $(TILE)/wgu_tile.lef $(TILE)/wgu_tile_slow.lib: $(TILE)/stamps/views
 	$(tile_layout_env) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_NAME=wgu_tile_slow \
@@ -167,8 +167,14 @@ $(TILE)/wgu_tile_fast.lib: $(TILE)/stamps/views
 	$(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/5_views_fast.log > /dev/null
 	$(LOG_CHECK) $(TILE)/logs/5_views_fast.log
 
+$(TILE)/wgu_tile_typical.lib: $(TILE)/stamps/views
+	$(tile_layout_env) LIB_FILES="$(TYPICAL_LIB_FILES)" VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+	VIEW_NAME=wgu_tile_typical VIEW_LIB=$@ \
+	$(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/5_views_typical.log > /dev/null
+	$(LOG_CHECK) $(TILE)/logs/5_views_typical.log
+
 .PHONY: tile-views
-tile-views: $(TILE)/wgu_tile.lef $(TILE)/wgu_tile_slow.lib $(TILE)/wgu_tile_fast.lib
+tile-views: $(TILE)/wgu_tile.lef $(TILE)/wgu_tile_slow.lib $(TILE)/wgu_tile_fast.lib $(TILE)/wgu_tile_typical.lib
 
 # ----------------------------------------------------------------------------
 # Picture of the placed tile

@@ -12,7 +12,7 @@ set swapped  0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
-    if {![$master isSequential]} continue
+    if {![$master isSequential] || [$master isBlock]} continue
     if {[regexp {^ICGx} $name]} continue
     set excluded 0
     foreach pattern $scan_exclude {
