@@ -16,6 +16,20 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2, 
 001  tile   floorplan  --        --        --         --        --   2369, 58%         12,980
 002  tile   placement  +6.4      0         -11.1      --        --   2415, 51%         13,503
 003  tile   placement  +7.0      0         +3.2       0         --   2435, 52%         13,631
+101  top    placement  -26.8     -55.9     +24.6      --        --   58,859, 63%       66,799
+102  top    placement  +16.2     0         +21.8      2,993     --   58,814, 63%       66,031
+103  top    placement  -6.5      -8.9      +23.0      2,656     --   58,921, 63%       67,739
+104  top    placement  -252.8    -2,399.1  +23.5      0         --   58,581, 62%       64,060
+105  top    placement  -229.6    -737.5    +23.1      --        --   58,595, 62%       63,882
+106  top    placement  -103.7    -548.7    +23.5      0         --   58,712, 63%       65,670
+107  top    placement  -284.5    -2,067.8  +23.1      --        --   58,610, 63%       64,993
+108  top    placement  +24.2     0         +21.0      0         --   58,648, 63%       65,346
+110  top    placement  +20.4     0         +24.2      0         --   58,129, 62%       65,163
+111  top    placement  +8.6      0         +22.1      --        --   58,102, 62%       63,573
+112  top    placement  -9.3      -19.1     +24.5      0         --   58,079, 62%       63,391
+113  top    placement  +28.5     0         +23.7      --        --   58,220, 62%       64,055
+114  top    placement  +18.9     0         +23.3      --        --   58,378, 62%       65,156
+116  top    placement  +0.3      0         +24.7      0         --   58,095, 62%       63,653
 ===  =====  =========  ========  ========  =========  ========  ===  ================  ======
 
 A dash marks a figure that the run did not produce: no run has been routed
@@ -28,3 +42,7 @@ Records
 - `001 <001-outline-for-scan.rst>`_: tile outline sized for scan flops.
 - `002 <002-port-buffers.rst>`_: port buffers and cells barred in layout.
 - `003 <003-checks-seen-failing.rst>`_: the flow's checks seen to fail.
+- `101 <101-top-regions.rst>`_: top level, first placements and regions (runs 101 and 102).
+- `102 <102-top-congestion.rst>`_: top level, congestion at the stream region (runs 102 to 104).
+- `103 <103-top-repair.rst>`_: top level, long wires and repair rounds (runs 105 to 110).
+- `104 <104-top-grid-and-drop.rst>`_: top level, power grid density and static drop (runs 111 to 116).

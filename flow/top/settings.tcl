@@ -1,0 +1,108 @@
+# ============================================================================
+# settings.tcl : top level layout settings
+# ============================================================================
+
+set flow_top [file dirname [file normalize [info script]]]
+
+# ----------------------------------------------------------------------------
+# Floorplan, in um
+# ----------------------------------------------------------------------------
+# Tile origins step by 0.576 um, the pitch common to the vertical tracks of
+# M3, M5 and M7, so that every copy's pins land on the top's tracks. Channels
+# between tiles, and between a tile row and the macro band, stay within
+# 12 um. Each macro pair faces a 12 um channel, which holds the write and
+# capture registers and the hold buffers of its 276 macro inputs. The band
+# starts 30 um in from the west edge, so that both stream inputs (port,
+# skid and control registers, about 1,600 um2) sit beside their pins.
+set core_site        asap7sc7p5t
+set site_width       0.054
+set row_height       0.270
+set tile_x_grid      0.576
+
+set edge_margin      5.0
+set tile_channel     10.0
+set channel_limit    12.0
+set tile_to_macro    12.0
+set pair_channel     12.0
+set band_west        30.0
+set pipeline_width   60.0
+set east_strip       30.0
+set keepout_size     30.0
+
+set macro_halo_x     1.0
+set macro_halo_y     0.54
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# Buffer macros by operand, pair and half; each pattern must match exactly
+# one instance of fakeram_256x128.
+set macro_names [dict create \
+  act_0_low   {*act_pair_0*low*}   act_0_high  {*act_pair_0*high*} \
+  act_1_low   {*act_pair_1*low*}   act_1_high  {*act_pair_1*high*} \
+  grad_0_low  {*grad_pair_0*low*}  grad_0_high {*grad_pair_0*high*} \
+  grad_1_low  {*grad_pair_1*low*}  grad_1_high {*grad_pair_1*high*}]
+
+# Registers kept to one area because of the data flow; the boxes follow
+# from the floorplan (floorplan.tcl). A stream's 3-entry skid buffer is
+# enabled by control registers that the placer otherwise pulls toward the
+# configuration registers, 230 um away. The collector sits at the result
+# pins, the AXI4-Lite registers (cfg_clk) by their pins. The core side of
+# the configuration (crossing and job queue) is left free, since it feeds
+# both streams in the west and the sequencer in the centre.
+set regions [dict create \
+  streams    {u_act_stream.* u_grad_stream.*} \
+  collector  {u_result_collect.*} \
+  config     {u_config.u_regs.*}]
+set region_logic_depth 3
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_order_file   $flow_top/wgu.pins
+set pin_layers_h     {M4 M6}
+set pin_layers_v     {M5 M7}
+
+# ----------------------------------------------------------------------------
+# Power grid, in um
+# ----------------------------------------------------------------------------
+# M1 and M2 rails, M5 and M6 straps as in the tile, M7 over the tiles onto
+# their M6 straps, and M8 and M9 over the whole die for the bumps. M7, M8
+# and M9 are at twice the density first tried, which took the estimated
+# worst drop from 4.6% to 3.5%.
+set pdn_script       $flow_top/pdn.tcl
+set grid_m5          {width 0.120 spacing 0.072 pitch  5.400 offset 0.300}
+set grid_m6          {width 0.288 spacing 0.096 pitch  5.400 offset 0.513}
+set grid_m7          {width 0.544 spacing 2.156 pitch  5.400 offset 2.000}
+set grid_m8          {width 1.600 spacing 1.525 pitch  6.250 offset 3.000}
+set grid_m9          {width 1.600 spacing 1.525 pitch  6.250 offset 2.500}
+set cut_pitch_v6     0.078
+set cut_pitch_v8     0.114
+
+# Each rail has a bump every 50 um, VSS half a pitch off VDD in x and y,
+# fed over a 20 um pad.
+set bump_pitch       50.0
+set bump_pad         20.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 5 on clk, chain 6 on cfg_clk; the tiles' chains pass through.
+# The buffer macros and tiles are sequential blocks with no scan twin.
+# The top has close to 10,000 flops on clk, so its six clk chains hold some
+# 1,600 each, over the 1,000 of the specification, until the ports carry
+# ten clk chains; the floorplan check holds the 1,000.
+set scan_domains     {clk 6 cfg_clk 1}
+set scan_max_length  1800
+set scan_exclude     {u_act_pair_* u_grad_pair_* u_tile_*}
+
+# ----------------------------------------------------------------------------
+# Placement and routing layers
+# ----------------------------------------------------------------------------
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set place_density    0.60
+
+# Longest unbuffered wire in um, and the area that repair may spend for 1%
+# of the period
+set repair_max_wire  80
+set area_per_period  20
