@@ -69,6 +69,12 @@ module wgu_config (
   logic [4:0]   event_deliver;
   logic         core_in_reset;
   logic         job_load;
+  logic         status_busy;
+  logic         status_act_armed;
+  logic         status_grad_armed;
+  logic [15:0]  status_jobs_done;
+  logic [15:0]  status_act_discarded;
+  logic [15:0]  status_grad_discarded;
 
   // --------------------------------------------------------------------------
   // Registers
@@ -108,13 +114,38 @@ module wgu_config (
     .event_deliver    (event_deliver),
     .core_in_reset    (core_in_reset),
     .queue_full       (job_valid),
-    .busy             (st_busy),
-    .act_armed        (st_act_armed),
-    .grad_armed       (st_grad_armed),
-    .jobs_done        (jobs_done),
-    .act_discarded    (act_discarded),
-    .grad_discarded   (grad_discarded)
+    .busy             (status_busy),
+    .act_armed        (status_act_armed),
+    .grad_armed       (status_grad_armed),
+    .jobs_done        (status_jobs_done),
+    .act_discarded    (status_act_discarded),
+    .grad_discarded   (status_grad_discarded)
   );
+
+  // --------------------------------------------------------------------------
+  // Status levels
+  // --------------------------------------------------------------------------
+
+  // The counters come from the stream inputs at the west edge. One clk
+  // register here, beside the read multiplexer, keeps that long wire off the
+  // path into the cfg_clk read register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_busy           <= 1'b0;
+      status_act_armed      <= 1'b0;
+      status_grad_armed     <= 1'b0;
+      status_jobs_done      <= '0;
+      status_act_discarded  <= '0;
+      status_grad_discarded <= '0;
+    end else begin
+      status_busy           <= st_busy;
+      status_act_armed      <= st_act_armed;
+      status_grad_armed     <= st_grad_armed;
+      status_jobs_done      <= jobs_done;
+      status_act_discarded  <= act_discarded;
+      status_grad_discarded <= grad_discarded;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Crossings

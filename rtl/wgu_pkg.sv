@@ -22,8 +22,8 @@ package wgu_pkg;
   // Feeder: capture register to feeder output register
   localparam int FEEDER_STAGES    = 8;
 
-  // Top scan chains: six on clk, one on cfg_clk, then four per tile
-  localparam int TOP_SCAN_CHAINS  = 7;
+  // Top scan chains: twelve on clk, one on cfg_clk, then four per tile
+  localparam int TOP_SCAN_CHAINS  = 13;
   localparam int SCAN_CHAINS      = TOP_SCAN_CHAINS + TILES * TILE_SCAN_CHAINS;
 
   // Quantised block fields
