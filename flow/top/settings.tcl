@@ -86,13 +86,10 @@ set bump_pad         20.0
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Chains 0 to 5 on clk, chain 6 on cfg_clk; the tiles' chains pass through.
+# Chains 0 to 11 on clk, chain 12 on cfg_clk; the tiles' chains pass through.
 # The buffer macros and tiles are sequential blocks with no scan twin.
-# The top has close to 10,000 flops on clk, so its six clk chains hold some
-# 1,600 each, over the 1,000 of the specification, until the ports carry
-# ten clk chains; the floorplan check holds the 1,000.
-set scan_domains     {clk 6 cfg_clk 1}
-set scan_max_length  1800
+set scan_domains     {clk 12 cfg_clk 1}
+set scan_max_length  1000
 set scan_exclude     {u_act_pair_* u_grad_pair_* u_tile_*}
 
 # ----------------------------------------------------------------------------

@@ -99,7 +99,7 @@ top_check_env     = LEVEL_DIR=flow/top LEVEL_SETTINGS=flow/top/settings.tcl \
                     CHECK_DB=$(TOP)/3_place.odb CHECK_X_STEP=0.576 \
                     CHECK_PIN_LAYERS="M4 M5 M6 M7" \
                     CHECK_TOP_LAYER=M7 CHECK_TOP_SUPPLY_LAYER=M9 \
-                    CHECK_SCAN_CHAINS=7 CHECK_SCAN_MAX_LENGTH=1000 \
+                    CHECK_SCAN_CHAINS=13 CHECK_SCAN_MAX_LENGTH=1000 \
                     CHECK_KEEPOUT="274.128 0 304.128 30" \
                     CHECK_MACRO_ORIENTS="u_tile_[0-3]=R0 u_tile_[4-7]=MX *.u_high=R0 *.u_low=MY" \
                     CHECK_CHANNEL_MAX=12 CHECK_CHANNEL_MACROS="u_tile_*" \
