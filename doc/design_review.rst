@@ -7,14 +7,18 @@ Eisenach-WGU Design Review
 
 The plan was reviewed before any design work by working concrete cases
 through it step by step: the schedule and data path, limits and mode
-changes, and the budgets. Only faults shown by a failing case were kept. A
-second review covered the plan as fixed, and its three cases are listed
-after the first review's twelve findings.
+changes, and the budgets. Only faults shown by a failing case were kept, and
+the plan was corrected for each. A second review covered the plan as
+corrected, and its three cases follow the first review's twelve findings.
 
 The findings are listed in the following table. Runs named +test=... are
-runs of the top testbench. The model check is the reference model's own
-bench against the hand-worked cases. Whether a run passes is recorded with
-the runs, not here.
+runs of the top testbench, and the unit benches are the testbenches of the
+feeder pipeline, the configuration block and the tile. The model check is the
+reference model's own testbench against the hand-worked cases. The project's
+own checks are the scan shift simulation, the four-state reset simulation,
+the feeder latency check, the utilization and SLVT checks, the summed static
+drop and flat timing. Whether a run passes is recorded with the runs and in
+the list of open items, not here.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +35,7 @@ the runs, not here.
        own copy. A write in that window gave the two operands different
        vectors, and all 256 results were wrong.
      - high
-     - The sign vector, pass count and reseed bit are latched once per job,
+     - The sign vector, pass count and reseed bit are taken once per job,
        with its first gradient block, and travel with the job.
      - +test=jobs (next vector written at every offset of the 16-cycle
        window)
@@ -43,8 +47,8 @@ the runs, not here.
      - Every block carries a bank bit (k mod 2) and the columns read the
        bank that the activation block names. No swap pulse. Both paths have
        equal depth to every column.
-     - RTL assertions of equal depth and of the 12-cycle feeder latency,
-       +test=rows
+     - RTL assertions of the 12-cycle issue-to-tile depth of both operands
+       at every tile, +test=rows, tile unit bench
    * - R3
      - Each pipeline started a pass when its own pair was full. One idle
        activation beat made the lead 17 cycles and row 0 was wrong for the
@@ -53,7 +57,7 @@ the runs, not here.
      - high
      - One issue sequencer issues activation block n with gradient block
        n + 16, and both pipelines stall together.
-     - +test=stalls +seed=1, +test=stalls +seed=2
+     - +test=stalls (two seeds), sequencer assertion of the lead bound
    * - R4
      - A pair does 256 reads and 256 writes in 512 cycles. A registered full
        flag and a late ``tready`` lost one to three cycles per pass (254 to
@@ -61,7 +65,8 @@ the runs, not here.
      - medium
      - ``tready`` from a credit count ahead of the release, a skid buffer in
        front of the macros, and the pass issued from the write counter.
-     - +test=workload (macs_per_cycle of exactly 256 over several passes)
+     - +test=workload (macs_per_cycle of exactly 256 over several passes),
+       top smoke testbench
    * - R5
      - Configuration registers behind clock gates that opened only on a
        write saw no edge during ``cfg_rst_n``. They stayed unknown, so
@@ -70,7 +75,7 @@ the runs, not here.
      - high
      - Every clock gate is enabled while its domain's reset is asserted.
      - four-state reset simulation, +test=cfg_reset (every register read
-       after the reset)
+       after the reset), configuration unit bench
    * - R6
      - The ``clk`` side did not know the phase of ``cfg_clk``. A one-cycle
        status strobe on the wrong ``clk`` edge was never seen, and a start
@@ -78,15 +83,16 @@ the runs, not here.
      - high
      - The phase comes from a ``cfg_clk`` toggle flop sampled on ``clk``,
        and every event crosses as a phase-qualified pulse or a held level.
-     - +test=phase (START and NONFINITE at both alignments)
+     - +test=phase (START and NONFINITE at both alignments), configuration
+       unit bench, RTL assertions of one phase cycle and one START request
    * - R7
      - ``rst_n`` alone in mid-traffic. A START write completed while the job
        control was in reset and was lost. The stream's write counter
        restarted inside a pass, so every later pass was shifted.
      - medium
      - AXI4-Lite writes to job control are held off while the core is in
-       reset. After ``rst_n`` each stream drops beats to a pass boundary and
-       counts them (replaced by arming, second review case 1).
+       reset. The restart on a pass boundary is now made by arming (second
+       review, case 1).
      - +test=core_reset (reset at beat 100 with a START pending, access in
        the first cycle after it)
    * - R8
@@ -96,16 +102,17 @@ the runs, not here.
      - medium
      - The 3% is shared as 0.5% in the tile and 2.5% at the top, and bumps
        are modelled as feeds over their pads.
-     - static IR drop at both levels in sign-off, IR-drop summation script
+     - static drop in sign-off at both levels, summed static drop
    * - R9
      - The stage widths give 5,000 to 6,500 flops and 25,000 to 30,000
        cells for the top, against 3,500 flops in the plan. The macros' 50 ps
        hold on about 1,100 inputs needs hold buffers in every macro channel.
      - low
-     - The estimate was recounted, the top has six chains on ``clk``, and
-       every macro channel keeps room for hold buffers.
-     - first synthesis of both levels (cell and flop counts in the runs
-       table), floorplan check (chains)
+     - The estimate was recounted, and every macro channel keeps room for
+       hold buffers. The top's 10,042 flops took twelve chains on ``clk``
+       instead of the six planned.
+     - first synthesis of both levels (runs 001 and 116), floorplan check
+       (chain count and length), scan shift simulation
    * - R10
      - A 57 x 114 um tile is not a whole number of rows and sites, and
        columns 67 um apart put six of the eight copies' pins off the top's
@@ -113,7 +120,8 @@ the runs, not here.
      - low
      - The outline is whole rows and sites, and tile origins step by
        multiples of 0.576 um.
-     - floorplan check (tile origins and pin tracks)
+     - top floorplan stage (tile origins and pins on tracks), floorplan
+       check
    * - R11
      - "The north row, then the south row" could be read as 32 beats from
        each row in turn, which drains a tile in 32 cycles instead of 64.
@@ -127,31 +135,42 @@ the runs, not here.
        because a nonzero block has M of at least 1024.
      - low
      - The case was removed. Only an all-zero block has a zero scale.
-     - +test=limits, model check (all-zero block, M = 1024)
+     - +test=limits, model check (all-zero block, M = 1024), feeder unit
+       bench
    * - Second review, case 1
-     - ``rst_n`` with the two streams one pass apart. Dropping beats to the
-       next TLAST on each stream kept a pass on one stream that the other
-       had dropped, so every later job paired the wrong passes.
+     - After a core reset, the two operand streams, which run 16 beats
+       apart, could resume one pass apart under the rule that discards beats
+       to the next TLAST. With the gradient input at beat 5 of pass p+1 and
+       the activation input at beat 245 of pass p, each stream dropped the
+       rest of a different pass, and every later product paired the wrong
+       passes with no error. The same rule discarded the whole first pass
+       after power-up.
      - high
-     - After ``rst_n`` each stream is disarmed and accepts nothing until
-       software arms it with the number of passes it must discard (zero
-       after power-up).
-     - +test=core_reset (streams one pass apart, re-arm with discard
-       counts, next job bit-exact)
+     - After ``rst_n`` neither stream accepts a beat until software arms it
+       with the number of passes to discard (zero after power-up), so both
+       resume on the same pass.
+     - +test=core_reset (streams one pass apart, re-armed with their
+       discard counts, next job bit-exact)
    * - Second review, case 2
-     - Parameters staged for the next job were taken only when a job issued
-       its first gradient block. A write after START but before that block
-       changed the job that had been started.
+     - A job could start before software had written its parameters. The
+       sequencer took the parameter registers when it started a job's first
+       gradient block, so a write that arrived one cycle late ran the next
+       job with the previous job's vector and pass count. After a
+       configuration reset alone, the next job started by itself with reset
+       values.
      - high
-     - START copies the staged registers into a one-entry queue in the core
-       domain. A START while the queue is full is held off.
-     - +test=jobs (START queue and held-off START)
+     - START copies a complete parameter set, seeds included, into a
+       one-entry queue. A job starts only from a queued set, and a START
+       while the queue is full is held off.
+     - +test=jobs (START queue and held-off START), +test=cfg_reset
    * - Second review, case 3
-     - Events crossing as toggles. A ``cfg_rst_n`` alone cleared the
-       receiving flop but not the sending one, so the next event after an
-       odd count was lost and a false event appeared after an even one.
-     - medium
-     - No toggle crossing is used anywhere. Events cross as phase-qualified
-       pulses or held levels, and events during a configuration reset are
-       dropped.
-     - +test=cfg_reset (after odd and even event counts), +test=phase
+     - Toggle crossings combined with a reset of one domain alone create
+       false events after an odd number of earlier events. A core reset after
+       one completed job reported a second completion, and a configuration
+       reset sent the core a false command.
+     - high
+     - No event crosses as a toggle. Events cross as phase-qualified pulses
+       or held levels, and events raised while the configuration domain is in
+       reset are dropped.
+     - +test=cfg_reset, +test=core_reset, configuration unit bench (each
+       reset after odd and even event counts)

@@ -53,13 +53,14 @@ s_axil_rvalid        out   1      cfg_clk    read data valid                    
 s_axil_rready        in    1      cfg_clk    read data accepted
 irq                  out   1      cfg_clk    interrupt, active high, from a register         0
 scan_en              in    1      both       scan shift enable
-scan_in              in    39     both       scan chain inputs
-scan_out             out   39     both       scan chain outputs
+scan_in              in    45     both       scan chain inputs
+scan_out             out   45     both       scan chain outputs
 ===================  ====  =====  =========  ==============================================  ========
 
-``m_res_tdata`` carries no meaning while ``m_res_tvalid`` is 0. The AXI4-Lite
-address has no PROT signals. Scan chain 6 is on ``cfg_clk`` and every other
-chain on ``clk``. Chain 7 + 4t + c is chain c of tile t.
+``m_res_tdata`` carries no meaning while ``m_res_tvalid`` is 0, and it is
+unknown in a four-state simulation until the first result beat. The
+AXI4-Lite address has no PROT signals. Scan chain 12 is on ``cfg_clk`` and
+every other chain on ``clk``. Chain 13 + 4t + c is chain c of tile t.
 
 1.2 Tile
 --------
@@ -92,11 +93,19 @@ scan_in      in    4      scan chain inputs
 scan_out     out   4      scan chain outputs
 ===========  ====  =====  ===========================================================
 
-While ``rst_n`` is low, ``res_valid`` and ``res_pending`` are 0. A
-``res_req`` while ``res_pending`` is 0 returns nothing. ``res_pending`` rises
-in the cycle after the shadow holds all 32 results of a job, and falls once
-the 32nd request of that job has been taken. The parameter ``COLUMNS``
-(1 or 2) sets the number of dot-product columns and changes no port.
+The tile's ``rst_n`` must be low for at least two cycles. Only the pin
+registers take it directly, and the rest of the tile takes a registered
+copy, so ``res_valid`` and ``res_pending`` are 0 from the second edge at which
+``rst_n`` is sampled low. A transfer in the first cycle after ``rst_n`` rises
+is captured. A ``res_req`` while ``res_pending`` is 0 returns nothing.
+``res_pending`` rises in the first cycle in which the shadow holds all 32
+results of a job, 12 cycles after the job's last activation block stood at
+the pins, and falls in the cycle in which the 32nd result of that job is on
+``res_data``. The block fields of ``act_data`` and ``grad_data`` are unknown
+in a four-state simulation until the first valid block. The parameter
+``COLUMNS`` (1 or 2) sets the number of dot-product columns and changes no
+port. Each tile port leaves 376 ps of the cycle to the tile and 565 ps to the
+top (Specification, Section 5.3).
 
 2 Operand Streams
 =================
@@ -116,7 +125,10 @@ is written.
 With both streams always valid and ``m_res_tready`` always 1, each stream
 accepts a beat in every cycle once armed. ``tready`` is a registered output
 and may fall while ``tvalid`` is 0. A beat presented while ``tready`` is 0 is
-not taken and must be held as AXI4-Stream requires.
+not taken and must be held as AXI4-Stream requires. ``tready`` is cleared
+from the ``rst_n`` pin, so it is 0 from the first ``clk`` edge at which
+``rst_n`` is sampled low. A beat accepted on that edge or earlier is
+discarded with the buffers.
 
 2.2 Fill and Read of the Buffer Pairs
 -------------------------------------
@@ -141,8 +153,9 @@ follows.
 
 After a core reset each stream is disarmed and holds ``tready`` at 0, so
 nothing is accepted. Software arms it by writing ACT_STREAM or GRAD_STREAM
-with ARM = 1 and DISCARD = N. The stream raises ``tready`` at most 4 ``clk``
-cycles after that write completes. It then accepts beats and drops them until
+with ARM = 1 and DISCARD = N, with byte enables 3 (ARM) and 0 (DISCARD)
+set. The stream raises ``tready`` on the fourth ``clk`` edge after the edge
+of the write handshake. It then accepts beats and drops them until
 it has seen N beats with TLAST (N = 0 drops nothing), counts every dropped
 beat in ACT_DISCARDED or GRAD_DISCARDED, and fills pair 0 from the next beat
 on as beat 0 of a pass. Dropped beats raise no framing and no NONFINITE
@@ -187,13 +200,21 @@ Every response is OKAY. Byte enables are honoured, so a field changes only
 where its byte is enabled. Offsets that hold no register read 0 and ignore
 writes.
 
+The slave raises ``s_axil_awready`` and ``s_axil_wready`` together for one
+cycle, in the cycle after it has seen both valid with no response
+outstanding. A write therefore takes at least 3 ``cfg_clk`` cycles, and the
+next write is accepted 3 cycles later at the earliest when ``s_axil_bready``
+is held at 1. ``s_axil_arready`` is 0 while a read is accepted or its data is
+waiting, so reads are accepted at most every second cycle.
+
 A write that is held off gets no handshake at all (``s_axil_awready`` and
 ``s_axil_wready`` stay 0) until the condition clears, and later writes wait
 behind it. Reads go on while a write is held off. Two conditions hold writes
 off:
 
 * A write to CONTROL, ACT_STREAM or GRAD_STREAM while STATUS.CORE_RESET is 1.
-* A write of START = 1 while STATUS.QUEUE_FULL is 1.
+* A write of START = 1 (with byte enable 0 set) while STATUS.QUEUE_FULL is
+  1.
 
 4.2 Register Map
 ----------------
@@ -239,9 +260,13 @@ ACT_ARMED    the activation stream is armed
 GRAD_ARMED   the gradient stream is armed
 ===========  ==================================================================
 
-JOBS_DONE, ACT_DISCARDED, GRAD_DISCARDED and the ARMED bits belong to the
-core domain. They are cleared by ``rst_n`` and not by ``cfg_rst_n``. The
-other registers belong to the configuration domain.
+JOBS_DONE, ACT_DISCARDED, GRAD_DISCARDED and the BUSY and ARMED bits belong
+to the core domain. They pass through one ``clk`` register beside the
+configuration registers, so a read shows them one ``clk`` cycle late, and
+they are cleared by ``rst_n`` and not by ``cfg_rst_n``. CORE_RESET and
+QUEUE_FULL are read live, and QUEUE_FULL is 1 from the edge that accepts a
+START. The other registers belong to the configuration domain. ARM in
+ACT_STREAM and GRAD_STREAM reads the same armed state as STATUS.
 
 4.3 Events and Interrupt
 ------------------------
@@ -253,17 +278,25 @@ bit stays set until software writes 1 to it.
 Event          Raised when
 =============  =====================================================================
 JOB_DONE       beat 63 of a job is accepted on the result stream
-NONFINITE      a block that enters a feeder pipeline has a lane with exponent 255
-OVERFLOW       a result field on the result stream is 0x7F7FFFFF or 0xFF7FFFFF
+NONFINITE      a block that leaves a feeder pipeline had a lane with exponent 255
+OVERFLOW       a result beat that the collector receives from the tiles has a
+               field equal to 0x7F7FFFFF or 0xFF7FFFFF
 ACT_FRAMING    TLAST on the activation stream is missing on beat 255 or on another beat
 GRAD_FRAMING   as ACT_FRAMING, on the gradient stream
 =============  =====================================================================
 
+The core registers each event for one ``clk`` cycle and holds it in a
+pending flop until the next ``clk`` cycle that ends on a ``cfg_clk`` edge.
+The IRQ_STATUS bit is therefore set on the first or the second ``cfg_clk``
+edge after the core's event register, at most 3 ``clk`` cycles later.
 ``irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE, and follows a
 change of either register one ``cfg_clk`` cycle later. Events of one kind
-that occur within one ``cfg_clk`` cycle set the bit once. Each event is
+that wait for the same ``cfg_clk`` edge set the bit once. Each event is
 delivered exactly once, whichever ``clk`` cycle of a ``cfg_clk`` cycle it
-came from.
+came from. OVERFLOW is raised as the beat enters the collector's output
+buffer, before it is offered on ``m_res``, and a result that equals the
+largest finite value without saturation raises it as well. When software
+sees JOB_DONE set, JOBS_DONE already counts that job.
 
 4.4 Jobs
 --------
@@ -282,34 +315,40 @@ Jobs finish in the order of their START writes.
 The outcome wherever two requests meet on one address or resource is given
 in the following table.
 
-==========================================  =================================================
-Requests                                    Outcome
-==========================================  =================================================
-Read and write of one register accepted     The read returns the value from before the
-on the same ``cfg_clk`` edge                write.
-An event and a W1C write of 1 to the same   The bit stays set. The event wins.
-IRQ_STATUS bit on the same edge
-A W1C write of 0 to a set bit               The bit stays set.
-A write to PASSES, SIGNS, JOB_FLAGS or a    The register changes at once. The running job
-seed during a job                           and a queued job keep their own copies, and
-                                            the new value applies from the next START.
-START while QUEUE_FULL is 1                 The write is held off with no handshake until
-                                            the queue empties, then completes and queues
-                                            the job with the staged values at that time.
-START while CORE_RESET is 1                 Held off until CORE_RESET reads 0.
-Write of CONTROL with START = 0             Completes and does nothing.
-ARM write to a stream that is armed         Completes. DISCARD reads back as written, and
-                                            the stream does not change.
-ARM write while CORE_RESET is 1             Held off until CORE_RESET reads 0.
-A stream fill against a read of the other   Both go on in the same cycle. A fill never
-pair of the same operand                    meets a read of its own pair (Section 2.2).
-START on either ``clk`` cycle of a          Exactly one job starts.
-``cfg_clk`` cycle
-The same event in two ``clk`` cycles of     IRQ_STATUS is set once. JOBS_DONE counts every
-one ``cfg_clk`` cycle                       job.
-Write to a read-only register or an         Completes with OKAY and changes nothing.
-unused offset
-==========================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests
+     - Outcome
+   * - Read and write of one register accepted on the same ``cfg_clk`` edge
+     - The read returns the value from before the write.
+   * - An event and a W1C write of 1 to the same IRQ_STATUS bit on the same edge
+     - The bit stays set. The event wins.
+   * - A W1C write of 0 to a set bit
+     - The bit stays set.
+   * - A write to PASSES, SIGNS, JOB_FLAGS or a seed during a job
+     - The register changes at once. The running job and a queued job keep their own copies, and the new value applies from the next START.
+   * - START while QUEUE_FULL is 1
+     - The write is held off with no handshake until the queue empties, then completes and queues the job with the staged values at that time.
+   * - START while CORE_RESET is 1
+     - Held off until CORE_RESET reads 0.
+   * - START or ARM handshake on the edges where ``rst_n`` is first sampled low
+     - Completes with OKAY and is discarded with the core state (Section 6.1).
+   * - Write of CONTROL with START = 0
+     - Completes and does nothing.
+   * - ARM write to a stream that is armed
+     - Completes. DISCARD reads back as written, and the stream does not change.
+   * - ARM write while CORE_RESET is 1
+     - Held off until CORE_RESET reads 0.
+   * - A stream fill against a read of the other pair of the same operand
+     - Both go on in the same cycle. A fill never meets a read of its own pair (Section 2.2).
+   * - START on either ``clk`` cycle of a ``cfg_clk`` cycle
+     - Exactly one job starts.
+   * - The same event in two ``clk`` cycles that wait for one ``cfg_clk`` edge
+     - IRQ_STATUS is set once. JOBS_DONE counts every job.
+   * - Write to a read-only register or an unused offset
+     - Completes with OKAY and changes nothing.
 
 6 Resets
 ========
@@ -336,10 +375,19 @@ AXI4-Lite writes                   CONTROL, ACT_STREAM and GRAD_STREAM held off,
 Configuration registers, ``irq``   keep their values
 =================================  ===============================================
 
-A write to CONTROL, ACT_STREAM or GRAD_STREAM whose handshake falls on the
-``cfg_clk`` edge at which ``rst_n`` is first sampled low is lost with the rest
-of the core state, because the core's reset takes effect on that same edge.
-No such write completes on any later edge until the reset has ended.
+The configuration side sees the core reset one ``clk`` edge after the pin,
+and a write's ready is decided one ``cfg_clk`` cycle before its handshake. A
+write to CONTROL, ACT_STREAM or GRAD_STREAM can therefore still complete with
+OKAY on the ``clk`` edge at which ``rst_n`` is first sampled low, if that is a
+``cfg_clk`` edge, or on the next ``cfg_clk`` edge after it. Such a write is
+discarded with the rest of the core state. At most one START or ARM is lost
+in this way, and none is ever doubled. No such write completes on any later
+edge until the reset has ended.
+
+Core events that are still pending when the reset starts are delivered only
+if the edge at which ``rst_n`` is first sampled low is a ``cfg_clk`` edge, and
+dropped otherwise. ``rst_n`` must be low for at least three ``clk`` cycles
+(Specification, Section 8.1).
 
 6.2 Configuration Reset Alone
 -----------------------------
@@ -365,26 +413,33 @@ START, ARM                         none can reach the core
 6.3 First Access After a Reset
 ------------------------------
 
-After ``cfg_rst_n`` rises, the slave accepts a read or a write on the second
-``cfg_clk`` edge at the earliest. STATUS.CORE_RESET reads 1 until the
-configuration domain has seen the core out of reset, which takes one
-``cfg_clk`` cycle when the core is running. A write to CONTROL, ACT_STREAM or
-GRAD_STREAM in that first cycle is held off until then. Every other register
-reads its reset value, and the core domain's registers read their live
-values. An event raised after the first ``cfg_clk`` edge that follows the
-reset is delivered as usual.
+After ``cfg_rst_n`` rises, counting the first ``cfg_clk`` edge at which it is
+sampled high as the first, the slave accepts a read or a write on the second
+edge at the earliest. The configuration domain resets its view of the core to
+"in reset" and takes the core's state on that first edge. A write to
+CONTROL, ACT_STREAM or GRAD_STREAM is therefore held off for one more cycle
+and is accepted on the third edge at the earliest, while a read on the
+second edge already shows CORE_RESET as 0 when the core is running. Every
+other configuration register reads its reset value, and the core domain's
+registers read their live values. An event raised before the first edge is
+dropped, and an event raised after it is delivered as usual.
 
 After ``rst_n`` rises, STATUS.CORE_RESET clears within 3 ``clk`` cycles of the
-first ``clk`` edge at which ``rst_n`` is sampled high. A write held off by the
-reset completes after it clears. Both streams stay disarmed until software
-arms them (Section 2.3). A START accepted in the first cycle after the reset
-queues a job that waits for armed streams and full buffer pairs. Reads are
-not affected by the core reset.
+first ``clk`` edge at which ``rst_n`` is sampled high, and every core register
+has left reset 3 ``clk`` cycles after that edge. The core side takes up the
+phase of ``cfg_clk`` again one ``clk`` cycle after that edge, so a START or
+ARM takes effect on the second ``clk`` edge after it at the earliest. A write held off by the reset completes after CORE_RESET
+clears. Both streams stay disarmed until software arms them (Section 2.3),
+and software must arm both after every core reset. A START accepted in the
+first cycle after the reset queues a job that waits for armed streams and
+full buffer pairs. Reads are not affected by the core reset.
 
 7 Scan
 ======
 
-With ``scan_en`` at 1, each of the 39 chains shifts from ``scan_in[n]`` to
-``scan_out[n]`` on its own clock, at 100 MHz. Chain 6 uses ``cfg_clk`` and the
-others ``clk``. Every clock gate passes its clock while ``scan_en`` is 1. In
-functional operation ``scan_en`` must be 0.
+With ``scan_en`` at 1, each of the 45 chains shifts from ``scan_in[n]`` to
+``scan_out[n]`` on its own clock, at 100 MHz. Chain 12 uses ``cfg_clk`` and
+the others ``clk``. Chains 0 to 11 and 12 hold the top's own flops, and chain
+13 + 4t + c is chain c of tile t. Every clock gate passes its clock while
+``scan_en`` is 1. In functional operation ``scan_en`` must be 0. The chain
+lengths are given in the Specification, Section 9.

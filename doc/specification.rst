@@ -28,9 +28,14 @@ in the north row and as MX in the south row.
 Each cycle one quantized activation block is broadcast to all tiles, and each
 tile multiplies it with its two resident gradient blocks in two dot-product
 columns of 16 products. The sustained rate is 8 x 2 x 16 = 256 FP4
-multiply-accumulates per cycle. The tile parameter ``COLUMNS`` (1 or 2,
-default 2) sets the number of columns. With one column every activation
-block is issued twice and the rate is 128 per cycle.
+multiply-accumulates per cycle.
+
+The tile parameter ``COLUMNS`` (1 or 2) sets the number of columns and stays
+at its default of 2. One column was the fallback for a tile that came out too
+large. The first synthesis put the two-column tile at 12,980 cells (run 001),
+about half of the 24,000-cell estimate, so two columns come nearest to the
+estimate and the rate stays at 256 per cycle. With one column every
+activation block is issued twice and the rate is 128 per cycle.
 
 The reference model (``wgu_model_pkg``, a SystemVerilog package) defines
 every result bit-exactly. Section 2 states the same arithmetic in words.
@@ -136,9 +141,10 @@ Every gradient block that is quantized, including an all-zero one, uses the
 current states and then steps every lane once. When the first gradient block
 of a job whose reseed bit is set is quantized, each lane takes its seed from
 the job's own copy of the seed registers as the current state and steps from
-there. A core reset sets lane l to 0x0001 + l. A state of zero stays zero, so
-R is always 0 and every lane value between two grid points rounds away from
-zero. Software must not write a zero seed where that is unwanted.
+there. A core reset sets lane l to 0x0001 + l. A state of zero stays zero.
+R is then always 0, so every lane value that lies between two grid points
+rounds up in magnitude, away from zero (U_k holds for every grid point below
+the value). Software must not write a zero seed where this is unwanted.
 
 For example, from 0x0001 the states run 0x0111, 0x111A and 0x1A1A.
 
@@ -226,7 +232,8 @@ gradient side already runs the next one. When both sides have a block to
 issue they issue together or both stall. A side with nothing to issue lets
 the other run alone. A side issues only when the pair of its block is full.
 The activation side also stalls before the first block of a job's last token
-block until every tile's result shadow has drained. There is no other stall.
+block (block 240 of the last pass) while any tile's result shadow still holds
+results of the previous job. There is no other stall.
 
 Every block carries a bank bit, k mod 2. Gradient block (k, i) goes to tile
 i / 2, slot i mod 2, bank k mod 2, and each tile has its own ``grad_valid``.
@@ -242,13 +249,15 @@ assertion states it.
 ------------------
 
 The sign vector, the pass count, the reseed bit and the 16 seeds belong to a
-job. START copies the staged registers into a one-entry queue in the core
-domain. The gradient side takes the set out of the queue when it issues the
-job's first gradient block, and that copy travels with the job. The
-activation side takes it over with the job's first activation block. A
-register write therefore never splits a job between two sign vectors, and
-blocks of two jobs in flight at a job boundary each use their own job's
-values.
+job. START copies the complete staged set into a one-entry queue in the core
+domain, and a job starts only from a queued set. A START while the queue is
+full is held off until the queue empties. The gradient side takes the set out
+of the queue when it issues the job's first gradient block, and that copy
+travels with the job. The activation side takes it over with the job's first
+activation block. A register write therefore never splits a job between two
+sign vectors, and blocks of two jobs in flight at a job boundary each use
+their own job's values. Nothing but a START fills the queue, so no job starts
+by itself after a reset of either domain.
 
 3.4 Throughput
 --------------
@@ -256,86 +265,155 @@ values.
 With both streams always valid and the result stream always ready, only the
 first pass after arming pays the 16-cycle lead of the gradient side. Every
 later pass issues 256 blocks in 256 cycles, so the sustained rate is exactly
-256 multiply-accumulates per cycle with two columns.
+256 multiply-accumulates per cycle with two columns and 128 with one.
 
 4 Feeder Pipeline
 =================
 
 Both pipelines have the same stages. The specification bounds the latency
-from buffer read to tile operand register at 14 cycles. The plan uses 12 and
-keeps 2 for timing closure. The stages are listed in the following table,
-counted from the cycle in which the read address is registered.
+from buffer read to tile operand register at 14 cycles. The design uses 12
+and keeps 2 for timing closure. The stages are listed in the following
+table. Cycle 0 is the cycle in which the registered read address and enable
+stand at the macros, and each stage's register loads at the end of its
+cycle.
 
-=====  ===================================================  ===================
-Cycle  Stage                                                Unit
-=====  ===================================================  ===================
-0      Read address and enable registered at the macros     buffer control
-1      Macro read, ping or pong select, capture register    buffer control
-2      Unpack, flush, largest exponent                      feeder pipeline
-3      Align, truncate, apply signs                         feeder pipeline
-4      Butterfly stages 1 and 2                             feeder pipeline
-5      Butterfly stages 3 and 4                             feeder pipeline
-6      Magnitudes and maximum tree                          feeder pipeline
-7      Scale (M/6 to E4M3) and the decision thresholds      feeder pipeline
-8      Compare and round (nearest even or stochastic)       feeder pipeline
-9      Pack the 80-bit block, feeder output register        feeder pipeline
-10     Repeater register under each tile column             top level
-11     Tile operand register at the tile's pin edge         tile
-=====  ===================================================  ===================
+=====  ========================================================  ===============
+Cycle  Stage                                                     Unit
+=====  ========================================================  ===============
+0      Read address, enable and write data at the macros         buffer control
+1      Macro read, ping or pong select, capture register         buffer control
+2      Unpack, flush, largest exponent                           feeder pipeline
+3      Align, truncate, apply signs                              feeder pipeline
+4      Butterfly stages 1 and 2 (lanes 8 and 4 apart)            feeder pipeline
+5      Butterfly stages 3 and 4 (lanes 2 and 1 apart)            feeder pipeline
+6      Magnitudes, largest magnitude of each group of four       feeder pipeline
+7      Block maximum, E4M3 scale                                 feeder pipeline
+8      Magnitudes shifted to threshold units, random products    feeder pipeline
+9      Threshold compares, codes, pack, feeder output register   feeder pipeline
+10     Column repeater register                                  top level
+11     Tile operand register at the tile's pin edge              tile
+=====  ========================================================  ===============
 
 The feeder pipeline holds exactly 8 register stages, from the capture
-register's output to the feeder output register. The first butterfly joins
-lanes 8 apart, which span half of the 256-bit block, so the lanes of each
-pipeline are placed in order along one axis and that stage carries the
-longest wire of the feeder. The activation block fans out from the feeder
-output register through one repeater register per tile column to all eight
-tiles.
+register's output to the feeder output register. The issue decision is made
+in the cycle before cycle 0, so a block reaches every tile's ports 12 cycles
+after it is issued, and its tile operand register loads at the end of
+cycle 11. Assertions in the top level state both figures for every tile and
+both operands: a block issued reaches the tile's ports exactly 12 cycles
+later, and a buffer read in cycle 0 is at the tile's ports in cycle 11, and
+in neither direction does a block appear without its cause. The same
+assertions state that the gradient and activation paths have equal depth.
+
+The first butterfly joins lanes 8 apart, which span half of the 256-bit
+block, so the lanes of each pipeline are placed in order along one axis and
+that stage carries the longest wire of the feeder. The activation block fans
+out from the feeder output register through one repeater register per tile
+column to the two tiles of that column. The gradient block takes the same
+path, and its one-hot ``grad_valid`` is decoded before the repeater.
+
+Only the valid bits of the pipeline are reset. The data registers carry no
+reset, so every block field at the tile ports is unknown in a four-state
+simulation until the first valid block has passed. Bits [71:70] of every
+block are 0, because the scale exponent never exceeds 7. The gradient
+pipeline reads the job's seeds in cycle 8, six cycles after the reseed block
+leaves the capture register, and the issue sequencer holds its copy of the
+seeds unchanged while that job issues.
 
 5 Tile
 ======
 
-The tile registers every input at its pin edge (cycle 11). A gradient block
-is written from the operand register into one of four 80-bit registers
-(2 banks x 2 slots), each behind its own clock gate.
+5.1 Pipeline
+------------
 
-Column s (0 or 1) multiplies the activation block with slot s of the bank
-that the activation block names. The 16 products are exact in quarter units
-(8-bit magnitude and sign). They are summed to D in a delay-balanced
-compressor tree of full and half adders, built by the three-greedy method of
-the Three Dimensional Method ("MULLET, a parallel multiplier generator",
-Section 2.2), which connects the earliest-arriving signals first. D times the
-two scale mantissas is exact. With the exponents it is added to the FP32
-accumulator as Section 2.4 states. With ``COLUMNS`` = 1 a single column serves
-both slots. The feeder then issues every activation block twice (slot 0
-first), and the tile alternates the slot on each valid activation block.
+The tile registers every input at its pin edge. A gradient block is written
+from the operand register into one of four 80-bit registers (2 banks x 2
+slots), each behind its own clock gate. Column s (0 or 1) multiplies the
+activation block with slot s of the bank that the activation block names.
+The 16 products are exact in quarter units (8-bit magnitude and sign). They
+are summed to D in a delay-balanced compressor tree of full and half adders,
+built by the three-greedy method of the Three Dimensional Method ("MULLET, a
+parallel multiplier generator", Section 2.2), which connects the
+earliest-arriving signals first. D times the two scale mantissas is exact,
+and with the exponents it is added to the FP32 accumulator as Section 2.4
+states.
+
+The stages of one column are listed in the following table, in the cycle
+numbering of Section 4.
+
+=====  ====================  ==================================================
+Cycle  Stage                 Contents
+=====  ====================  ==================================================
+11     Operand registers     every input, at the pin edge
+12     Column stage 1        lane products, scale mantissa product, exponent
+13     Column stage 2        compressor tree
+14     Column stage 3        carry-propagate adder, sign and magnitude of D
+15     Column stage 4        D times the scale mantissas (19 bits)
+16     Accumulate stage 1    accumulator read, unpack and normalize
+17     Accumulate stage 2    order the operands by magnitude
+18     Accumulate stage 3    align, with guard, round and sticky bits
+19     Accumulate stage 4    add or subtract
+20     Accumulate stage 5    normalize
+21     Accumulate stage 6    round, flush and saturate
+22     Write                 accumulator, and for ``act_last`` the shadow entry
+=====  ====================  ==================================================
 
 Each tile holds 32 FP32 accumulators in flops, acc[s][j] for two slots and
-16 channels. Accumulator acc[s][j] is updated once in every 16 valid
-activation blocks, so the add is pipelined over up to 16 cycles without
-forwarding.
+16 channels. An accumulator is read in cycle 16 and written at the end of
+cycle 22, and nothing is forwarded, so a second update of the same
+accumulator must not enter within 7 cycles. The schedule spaces the updates
+of one accumulator 16 cycles apart (32 with one column), and an assertion in
+the accumulator states the rule.
+
+With ``COLUMNS`` = 1 a single column serves both slots. The feeder then
+issues every activation block twice (slot 0 first), and the tile alternates
+the slot on each valid activation block.
+
+5.2 Result Shadow
+-----------------
 
 The accumulate result of the last token block (``act_last``) is written to a
-32 x 32-bit result shadow behind a clock gate. ``res_pending`` is 1 from the
-cycle in which the shadow holds the complete job until the 32nd ``res_req``
-of that job has been taken. Each one-cycle ``res_req`` returns the next result
-r = 16s + j (slot-major, r = 0 to 31) on ``res_data`` with ``res_valid``,
-exactly 2 cycles after the request at the tile pins. A ``res_req`` while
-``res_pending`` is 0 returns nothing. The shadow drains over 64 cycles while
-the next job runs.
+32 x 32-bit result shadow, one clock gate per entry. Entry r = 16s + j holds
+slot s and channel j, and entry 31 is written last. ``res_pending`` rises in
+the first cycle in which the shadow holds all 32 results, which is 12 cycles
+after the last activation block of the job stood at the tile's ports. It
+stays 1 until the 32nd ``res_req`` of that job is taken, and falls in the
+cycle in which the 32nd result appears on ``res_data``.
+
+Each one-cycle ``res_req`` at the tile's pins returns the next result, in
+order r = 0 to 31, on ``res_data`` with ``res_valid`` exactly 2 cycles later.
+A ``res_req`` while ``res_pending`` is 0 returns nothing. The shadow drains
+over 64 cycles while the next job runs. A new job's results must not reach
+the shadow while it is pending. The issue stall of Section 3.2 ensures this,
+and an assertion in the shadow states it.
+
+5.3 Port Budgets
+----------------
+
+Every tile input comes from a column repeater register of the top (cycle 10)
+and every output goes to one, so each tile port is a register-to-register
+path that crosses the tile boundary. The top gets 60% of the cycle (565 ps)
+for clock to output, the channel wire and its buffers, and the tile keeps
+376 ps for its port buffer, a short wire and setup. The tile's constraints
+state 565 ps as the input and output delay of every port except ``clk``, and
+its sign-off configuration holds the same budget.
 
 6 Result Stream
 ===============
 
 The result collector starts to drain a job when all eight tiles report
-``res_pending``. It sends requests against credits for its own output buffer,
-so backpressure on ``m_res_tready`` never loses a result. Beat b (0 to 63)
-takes result r = b / 2 from four tiles, from the north row (tiles 0 to 3) on
-even beats and from the south row (tiles 4 to 7) on odd beats, so each tile
-drains in 64 cycles. Field f (tdata[32f+31:32f]) comes from tile 4(b mod 2)
-+ f, and result r of tile t is dW[2t + r/16][r mod 16]. ``m_res_tlast`` is 1
-on beat 63.
+``res_pending`` through their column registers. It sends requests against
+credits for its 8-entry output buffer. A request and its response are 5
+cycles apart (the collector's request register, the request repeater, the
+tile's 2 cycles and the response repeater), and the buffer covers that
+round trip, so the drain runs at one beat per cycle while ``m_res_tready`` is
+1 and backpressure never loses a result.
 
-The order is given in the following table, for j = 0 to 15.
+Beat b (0 to 63) takes result r = b / 2 from four tiles, from the north row
+(tiles 0 to 3) on even beats and from the south row (tiles 4 to 7) on odd
+beats, so each tile drains in 64 cycles. Field f (tdata[32f+31:32f]) comes
+from tile 4(b mod 2) + f, and result r of tile t is dW[2t + r/16][r mod 16].
+``m_res_tlast`` is 1 on beat 63. The order is given in the following table,
+for j = 0 to 15.
 
 ==========  ==========  ==========  ==========  ==========
 Beat        Field 0     Field 1     Field 2     Field 3
@@ -345,6 +423,14 @@ Beat        Field 0     Field 1     Field 2     Field 3
 32 + 2j     dW[1][j]    dW[3][j]    dW[5][j]    dW[7][j]
 33 + 2j     dW[9][j]    dW[11][j]   dW[13][j]   dW[15][j]
 ==========  ==========  ==========  ==========  ==========
+
+The tile has no overflow port. The collector raises the OVERFLOW event for a
+beat that it receives from the tiles with any field equal to 0x7F7FFFFF or
+0xFF7FFFFF. The event is raised when the beat enters the output buffer, so it
+does not wait for ``m_res_tready``. A result that equals the largest finite
+value without saturation raises it as well, because the two cannot be told
+apart. JOB_DONE is raised when beat 63 is accepted (``m_res_tvalid`` and
+``m_res_tready`` both 1).
 
 7 Clocks
 ========
@@ -369,9 +455,10 @@ scan shift both clock ports are driven by the tester at 100 MHz.
 The ``clk`` side learns the phase of ``cfg_clk`` from a flop T that toggles
 on every ``cfg_clk`` edge and is reset to 0 by ``cfg_rst_n``. On ``clk``, T is
 sampled into s1 and s1 into s2, and cfg_phase = s1 XOR s2 is 1 exactly in the
-``clk`` cycle that ends on a ``cfg_clk`` edge. While the configuration domain
-is in reset cfg_phase stays 0, so nothing crosses. Events cross in the
-following ways, and there are no toggle crossings.
+``clk`` cycle that ends on a ``cfg_clk`` edge. cfg_phase stays 0 while the
+configuration domain is in reset and until the core side has left its own
+reset, so nothing crosses then. Events cross in the following ways, and there
+are no toggle crossings.
 
 * From ``cfg_clk`` to ``clk`` (START and ARM): the configuration side holds a
   request for one ``cfg_clk`` cycle, and the core side acts only in the cycle
@@ -380,16 +467,20 @@ following ways, and there are no toggle crossings.
 * From ``clk`` to ``cfg_clk`` (JOB_DONE, NONFINITE, OVERFLOW, ACT_FRAMING,
   GRAD_FRAMING): the core side holds each event in a pending flop until a
   cycle with cfg_phase = 1, when the configuration side samples it on the
-  shared edge. An event raised while the configuration domain is in reset is
-  dropped. The core side sees this from a flop that is 0 in that reset.
-* Levels (core in reset, queue full, armed states, counters) are sampled on
-  ``cfg_clk`` directly, because each stays stable for many cycles.
+  shared edge. Events of one kind that wait together are delivered once. An
+  event raised while the configuration domain is in reset is dropped. The
+  core side sees this from a flop that is 0 in that reset.
+* Levels (core in reset, queue full) are sampled on ``cfg_clk`` directly. The
+  busy and armed states and the three counters pass through one ``clk``
+  register placed beside the configuration registers, so that the long wires
+  from the stream inputs and the collector end on ``clk`` and only a short
+  path enters the ``cfg_clk`` read register. They read one ``clk`` cycle late.
 
 Clock gates (wrapper ``wgu_clock_gate`` around ICGx1_ASAP7_75t_R, test enable
-on ``scan_en``) stop the gradient registers, the result shadow and the
-configuration registers when they are not loaded. Every gate is enabled while
-its domain's reset is asserted, so that every gated register sees its
-synchronous reset.
+on ``scan_en``) stop the tiles' gradient registers and result shadow entries,
+the job queue entry and the configuration registers when they are not
+loaded. Every gate is enabled while its domain's reset is asserted, so that
+every gated register sees its synchronous reset.
 
 The top's tree runs from the north clock pin down the channel between tiles 1
 and 2 to the centre of the band, then along the band to the eight tile clock
@@ -400,8 +491,41 @@ amount, so that the registers on both sides of every tile port are balanced.
 8 Resets
 ========
 
+8.1 Distribution
+----------------
+
 Both resets are synchronous and active low, and each acts on its own domain
-alone. The following table lists what each does.
+alone. The core reset leaves the ``rst_n`` port with 470 ps of its cycle
+already spent outside, which cannot cross the die to some 10,000 flops. It
+therefore reaches the feeder through one register and the tiles through a
+further register in each tile column, and each tile registers it once more
+behind its pin registers. The handshakes at the ports are cleared straight
+from the pin. The following table gives each group, counted from edge f, the
+first ``clk`` edge at which ``rst_n`` is sampled low, and edge r, the first
+at which it is sampled high again.
+
+==========================================================================  ===========  ============
+Logic                                                                       First reset  Runs from
+==========================================================================  ===========  ============
+Stream ``tready`` and ``m_res_tvalid``, ``m_res_tlast``                     f            armed stream
+Configuration core side (crossings, job queue, status registers)            f            r
+Stream inputs, buffers, issue sequencer, pipelines, repeaters, collector    f + 1        r + 1
+Tile pin registers                                                          f + 2        r + 2
+Rest of each tile                                                           f + 3        r + 3
+==========================================================================  ===========  ============
+
+``rst_n`` must be held low for at least three ``clk`` cycles (sampled low on
+three successive edges). The inside of a tile first sees the reset at f + 3,
+and the feeder leaves reset at r + 1. With a shorter reset the collector
+would leave reset while a tile still drives a result or ``res_pending`` from
+before it, and could send a stale beat or start a drain that never ends. All
+core logic has left reset at edge r + 3. No transfer can reach a tile before
+that, because a stream must first be armed and a buffer pair filled.
+
+8.2 Effects
+-----------
+
+The following table lists what each reset does.
 
 =============  =====================================================================
 Reset          Effect
@@ -417,51 +541,74 @@ cfg_rst_n      Configuration domain (top only). Every register returns to its
                reset value, all AXI4-Lite ready and valid outputs and ``irq`` are
                low, and cfg_phase stays 0. A running or queued job holds its own
                copy of its parameters and runs on undisturbed. Its events during
-               the reset are dropped.
+               the reset are dropped, and no job starts by itself afterwards.
 =============  =====================================================================
 
-No port accepts a transfer while the logic behind it is in reset. The
-interface specification states what every port shows during each reset and
-the outcome of the first access after it.
+No port accepts a transfer while the logic behind it is in reset. After every
+core reset software must arm both streams again, each with the number of
+passes that it has to discard, so that both resume on the same pass. The
+Interface Specification (Sections 2.3 and 6) states what every port shows
+during each reset, the arming rule and the outcome of the first access after
+each reset.
 
 9 Scan
 ======
 
 Every flop is a scan flop with a synchronous reset, because no ASAP7 scan flop
-has an asynchronous one. Each chain stays in one clock domain. The chains are
-listed in the following table.
+has an asynchronous one. Each chain stays in one clock domain and holds at
+most 1,000 flops. The buffer macros and the tiles are not part of the top's
+own chains. The chains are listed in the following table.
 
-==========  ======  ==========  ==============================================
+==========  ======  ==========  =================================================
 Chains      Count   Clock       Contents
-==========  ======  ==========  ==============================================
-0 to 5      6       clk         top level flops, stitched by placement
-6           1       cfg_clk     configuration flops
-7 to 38     32      clk         tile t chain c is chain 7 + 4t + c
-==========  ======  ==========  ==============================================
+==========  ======  ==========  =================================================
+0 to 11     12      clk         top level flops, stitched by placement
+12          1       cfg_clk     AXI4-Lite and configuration registers
+13 to 44    32      clk         chain c of tile t is chain 13 + 4t + c
+==========  ======  ==========  =================================================
 
-Each tile has four chains of its own. The top RTL connects
-``scan_in[7+4t +: 4]`` and ``scan_out[7+4t +: 4]`` straight to ``u_tile_t``,
-so the top has 39 chains at its ports. The scan outputs are tied to 0 in the
-RTL, and the chains are stitched after placement. The plan holds a chain to
-about 1,000 flops. With the planned 3,000 tile flops a tile chain holds about
-750, and with the planned 5,500 top flops a top chain on ``clk`` about 900.
-Shift runs at 100 MHz.
+The top has 45 chains at its ports. Its RTL connects ``scan_in[13+4t +: 4]``
+and ``scan_out[13+4t +: 4]`` straight to ``u_tile_t`` and ties
+``scan_out[12:0]`` to 0. The chains are stitched after the first placement.
+The top's own 10,042 flops (9,684 on ``clk``, 358 on ``cfg_clk``) need at
+least ten chains of 1,000 on ``clk``. Twelve are used, which the placement of
+the thirteen-chain flow (commit 93768f5) stitched at 807 flops each. Each
+tile stitches its 3,864 flops into four chains of 966 (run 003). Shift runs at
+100 MHz on both clocks.
 
 10 Power
 ========
 
 Power enters from bumps above the block. Each rail has a bump on a 50 um
-grid, and a bump is modelled as feed points over its pad on the M9 straps,
-not as a single point. M8 lies below M9, and via stacks carry the supply down
-to the tiles' M6 straps, the macros' M4 rails and the top's cell rails.
+grid, with VSS offset from VDD by half a pitch in x and y, and a bump is
+modelled as feed points over its 20 um pad on the M9 straps, not as a single
+point. The top carries M1 and M2 rails, M5 and M6 straps, M7 straps over
+the tiles onto their M6 straps, and M8 and M9 straps over the whole die. Via stacks carry the supply down to the tiles' M6 straps, the
+macros' M4 rails and the top's cell rails.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The tile has 0.5%, fed over its own M6 straps, and the top
 has 2.5%. The buffer macros dominate the top. Each counts as 3 mW, so a pair
-with its channel (45.44 x 84 um) draws 6 mW, about 1.6 W/mm2. With feeds over
-the pads the planning estimate put the top's drop near 1.3%, where point feeds
-gave 2.7%. A summation script adds the tile's worst drop to the top's drop at
-the tile's pins and checks the 3%.
+with its channel (45.44 x 84 um) draws 6 mW, about 1.6 W/mm2. A summation
+script adds the tile's worst drop to the top's drop at the tile's pins and
+checks the 3%.
+
+The static drop has not yet been computed by sign-off at either level. The
+estimates made so far are listed in the following table. They rest on
+assumed activity, estimated wires, ideal clocks and the macro's typical-only
+view.
+
+========================  ==========  ==========  ===============================
+Figure                    VDD         VSS         Source
+========================  ==========  ==========  ===============================
+Tile, worst drop          0.65%       0.67%       run 003, TT, 0.1 toggles a cycle
+Top, worst drop           2.7%        2.3%        run 116, 0.2 input activity
+Top, at the tile pins     0.6%        0.9%        run 116
+========================  ==========  ==========  ===============================
+
+The tile's estimate exceeds its 0.5% at four gradient-register clock gates,
+which drive their 80 flops directly until the clock tree is built. Both
+estimates are to be replaced by the sign-off figures.
 
 11 Floorplan
 ============
@@ -469,22 +616,32 @@ the tile's pins and checks the 3%.
 11.1 Tile
 ---------
 
-The tile's outline is 1:2 (width to height) and its final utilization is 58%.
-The plan estimates 24,000 cells of about 0.14 um2 each (3,360 um2), with the
-extra area of the scan flops included in that mean. Adding 10% for repair
-buffers and the clock tree gives 3,696 um2, and at 58% the core needs
-6,372 um2. The outline is a whole number of sites (0.054 um) and rows
-(0.270 um). Its width steps by 1.728 um, which is both whole sites and whole
-steps of 0.576 um (the pitch common to M3, M5 and M7 at the top), and its
-height steps by two rows, so that both edges carry the same rail. For the
-estimate this gives a width of 33 x 1.728 = 57.024 um and a height of
-212 x 0.540 = 114.480 um (56.6% at the estimated area). Synthesis figures
-replace these estimates.
+The tile's outline is 1:2 (width to height) and its final utilization after
+routing is 58%. The outline is derived from the first synthesis (run 001),
+which gave 12,980 cells and 3,864 flops in 2,062.9 um2, as follows.
+
+* The scan flops add 0.27 um of width over a row of 0.27 um to each flop
+  (SDFHx1 against DFFHQNx1), which is 3,864 x 0.0729 = 281.7 um2.
+* Repair buffers and the clock tree get 10% of the synthesized area,
+  206.3 um2.
+* The sum of 2,550.9 um2 at 58% needs a core of 4,398 um2, which is 46.9 x
+  93.8 um at 1:2.
+* The width steps by 1.728 um, which is both whole sites (0.054 um) and
+  whole steps of 0.576 um (the pitch common to M3, M5 and M7 at the top), and
+  46.9 um rounds up to 28 steps, 48.384 um.
+* The height steps by two rows (0.540 um), so that both edges carry the same
+  rail, and twice the width rounds up to 180 steps, 97.200 um.
+
+The outline is therefore 48.384 x 97.200 um (4,702.9 um2). The scan swap
+leaves it at 50% utilization (run 001), and placement with its port buffers
+and repair reaches 52% (run 003). The rest is left for the clock tree and
+the repair after it. The final utilization is known only after routing.
 
 Every pin lies on the south edge of the tile's own frame, facing the feeder,
-on M3 and M5 tracks at a 0.144 um slot pitch. The tile routes on M1 to M6
-and carries M1 and M2 rails, M5 straps at a 5.76 um pitch and M6 straps
-at a 5.4 um pitch. The M6 straps are the tile's supply pins.
+on M3 and M5 tracks at a 0.144 um slot pitch, in the order that the
+Integration Notes (Section 3) give. The tile routes on M1 to M6 and carries
+M1 and M2 rails, M5 straps at a 2.88 um pitch (five top-level track steps)
+and M6 straps at a 5.4 um pitch. The M6 straps are the tile's supply pins.
 
 11.2 Top
 --------
@@ -493,45 +650,55 @@ The top follows the data flow from west to east. Its die is derived from the
 tile outline and the macro size (16.72 x 84.0 um) as follows.
 
 * Tile origins step by multiples of 0.576 um in x, so that every copy's pins
-  lie on the top's M3, M5 and M7 tracks. The first tile starts at
-  x = 5.184 um (the first step past a 5 um margin). A tile plus a 10 um
-  channel, rounded up, gives a step of 67.392 um and a channel of 10.368 um.
-* The south row (tiles 4 to 7, MX) starts at y = 5.13 um. The band of macros
-  follows after a channel of at most 12 um, and the north row (tiles 0 to 3,
-  R0) after another. Every tile's pin edge therefore faces the band.
-* The band holds, from west to east, a 30 um strip for the stream inputs, two
-  activation pairs, the two pipelines (about 60 um, activation west of
+  lie on the top's M3, M5 and M7 tracks. A tile plus a 10 um channel,
+  rounded up to that grid, gives a step of 58.752 um and a channel of
+  10.368 um, within the 12 um limit.
+* The band holds, from west to east, a 30 um strip for the stream inputs,
+  two activation pairs, the two pipelines (at least 60 um, activation west of
   gradient), two gradient pairs and a 30 um east strip for the result
   collector and output registers. Each pair is a low macro (MY, pins east)
   and a high macro (R0, pins west) facing a 12 um channel, which holds the
   write and capture registers and the hold buffers of the macro inputs. A
   pair is 2 x 16.72 + 12 = 45.44 um wide. Each macro then moves by less
   than one track, so that its pin column lies on an M5 track.
-* The band sets the width: 30 + 4 x 45.44 + 60 + 30 + 2 = 303.76 um, rounded
-  up to 0.576 um steps, is 304.128 um. The tile rows need only 296.4 um.
+* The band sets the width: 30 + 4 x 45.44 + 60 + 30 + 2 = 303.76 um,
+  rounded up to 0.576 um steps, is 304.128 um. The tile rows need only
+  261.824 um (a 5.184 um margin, four tiles at the step of 58.752 um, 2 um
+  and the 30 um strip), so they are centred between the west edge and the
+  collector strip, from x = 25.920 um.
+* The height is the two tile rows, the band and two channels. The south row
+  starts at y = 5.130 um (the first row past a 5 um margin). The band starts
+  at the highest multiple of 2.16 um (eight rows, where rows and M4 tracks
+  coincide) that keeps the channel above the south row within 12 um,
+  y = 112.320 um, a channel of 9.99 um. It is 84 um high, the macro's
+  height. The north row starts on the highest row that keeps the channel
+  above the band within 12 um, y = 208.170 um, a channel of 11.85 um. With
+  the same 5.13 um margin at the north edge the die is 310.500 um high.
 
-The planned floorplan for the estimated tile is given in the following
-table, in um, with the origin at the south-west corner.
+The floorplan is given in the following table, in um, with the origin at the
+south-west corner.
 
 =============================  ==============================================
 Region                         Place
 =============================  ==============================================
-Die                            304.128 x 345.060
-North row, tiles 0 to 3, R0    x = 5.184 + 67.392 i, y = 225.450 to 339.930
-South row, tiles 4 to 7, MX    same x, y = 5.130 to 119.610
-Macro band                     y = 129.600 to 213.600
+Die                            304.128 x 310.500
+North row, tiles 0 to 3, R0    x = 25.920 + 58.752 i, y = 208.170 to 305.370
+South row, tiles 4 to 7, MX    same x, y = 5.130 to 102.330
+Macro band                     y = 112.320 to 196.320
+Stream inputs                  west strip of the band, x = 0.540 to 29.536
 Activation pairs               x = 30.528 to 121.408
 Pipelines                      x = 121.408 to 181.248
 Gradient pairs                 x = 181.248 to 272.128
-Result collector               east strip, x = 274.128 to 304.128, in the band
-Configuration registers        north-east, by the AXI4-Lite pins
+Result collector               east strip of the band, x = 274.128 to 303.588
+Configuration registers        north-east, x = 274.128 to 303.588, north of
+                               the band
 Keep-out                       x = 274.128 to 304.128, y = 0 to 30
 =============================  ==============================================
 
 The keep-out at the south-east corner is 30 x 30 um and holds no cell, macro,
-pin, wire or via on any layer. It keeps clear of tile 7, whose east edge is at
-264.384 um. The top routes signals on M1 to M7 (M7 also over the tiles), and
-M8 and M9 carry power only.
+pin, wire or via on any layer. It lies 23.6 um clear of tile 7, whose east
+edge is at 250.560 um, and 82 um below the band. The top routes signals on
+M1 to M7 (M7 also over the tiles), and M8 and M9 carry power only.
 
 The top's pins are placed by edge, as listed in the following table.
 
@@ -539,49 +706,95 @@ The top's pins are placed by edge, as listed in the following table.
 Edge          Pins
 ============  ===========================================================
 West          activation stream (south half of the band), gradient stream
-              (north half)
+              (north half), y = 112.32 to 196.32
 East          result stream, at the band
-North         ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n`` and ``scan_en``
+North         ``rst_n``, ``clk``, ``scan_en``, ``cfg_clk`` and ``cfg_rst_n``
               in the channel between tiles 1 and 2, ``scan_in`` and
-              ``scan_out`` between tiles 2 and 3, AXI4-Lite and ``irq`` at
-              the north-east corner
+              ``scan_out`` between tiles 2 and 3, AXI4-Lite and ``irq``
+              east of tile 3 (x = 250.56 to 304.13)
 ============  ===========================================================
 
 12 Sizes and Budgets
 ====================
 
-The planned sizes are listed in the following table. Synthesis figures
-replace them.
+The measured sizes are listed in the following table against the estimates
+made before synthesis. Cells are standard cells without taps. Placement figures are
+those of the latest placement of each level.
 
-==========  ================  ======  ==============================================
-Level       Cells             Flops   Note
-==========  ================  ======  ==============================================
-wgu_tile    24,000            3,000   accumulators 1,024, result shadow 1,024,
-                                      gradient registers 320
-wgu own     25,000 to 30,000  5,500   two pipelines of about 2,200 flops, stream
-                                      and skid registers, LFSRs, collector,
-                                      configuration, repeaters
-==========  ================  ======  ==============================================
+=============================  =====================  ================================
+Figure                         Estimate               Measured
+=============================  =====================  ================================
+wgu_tile, synthesis            24,000 cells,          12,980 cells, 3,864 flops,
+                               about 3,000 flops      2,062.9 um2 (run 001)
+wgu_tile, placement                                   13,631 cells, 52%, SLVT 5.1%
+                                                      (run 003)
+wgu own, synthesis             18,000 cells (25,000   40,732 cells, 9,987 flops,
+                               to 30,000 from the     SLVT 4.1% (run 116); 10,042
+                               stage widths), about   flops after the reset and status
+                               5,500 flops            registers were added (93768f5)
+wgu own, placement                                    63,653 cells, 62% of the die
+                                                      with tiles and macros, SLVT
+                                                      6.0% (run 116)
+=============================  =====================  ================================
+
+The tile came out at about half of the estimated cells and a third more
+flops. The top's own logic is more than twice the requirement's estimate.
+Its synthesis holds some 10,000 flops, and placement adds some 23,000 cells
+of port buffers and timing repair (run 116).
 
 Timing is closed at SS, 0.63 V, 100 C with 5% OCV, 28 ps setup and 10 ps hold
 uncertainty, and hold is also met at FF. The buffer macro has a typical view
 only, so it carries a 10% derate and figures that depend on it are
-estimates. At most 35% of the cells at each level are SLVT. The operand
-streams have 423 ps outside the block, the result stream 376 ps, and
-AXI4-Lite a full 941 ps.
+estimates. At most 35% of the cells at each level are SLVT. The port budgets
+are listed in the following table, as delay outside the block.
+
+==================================  ===========  =================================
+Ports                               Clock        Outside the block
+==================================  ===========  =================================
+Operand streams, in and ``tready``  clk          423 ps
+Result stream, out and ``tready``   clk          376 ps
+AXI4-Lite and ``irq``               cfg_clk      941 ps
+``rst_n``, ``cfg_rst_n``            own clock    50% of the period
+Scan ports in functional mode       own clock    40% of the period
+Every port in scan shift            10 ns        40% of the period
+Tile ports except ``clk``           clk          565 ps (the tile keeps 376 ps)
+==================================  ===========  =================================
 
 13 Verification and Sign-off
 ============================
 
 The reference model checks itself against hand-worked cases before any RTL
-is compared with it. The self-checking top testbench is written from this
-specification, apart from the RTL, and tests the tile where it stands
-(``dut.u_tile_0``). Its sustained workload run measures the throughput at the
-ports and gives the activity for power.
+is compared with it. Unit testbenches check the feeder pipelines, the
+configuration block and the tile against the model, and a smoke testbench
+runs two jobs through the top. The self-checking top testbench is written
+from this specification, apart from the RTL, and tests the tile where it
+stands (``dut.u_tile_0``). Its runs are listed in the following table.
+
+====================  =========================================================
+Run                   Contents
+====================  =========================================================
++test=workload        back-to-back jobs over several passes, prints
+                      ``FIGURE macs_per_cycle N`` and gives the activity for
+                      power
++test=stalls          random idle beats on both streams and random result
+                      backpressure (two seeds)
++test=limits          all-zero and cancelling blocks, extreme exponents,
+                      infinity and NaN lanes, accumulator saturation, a job of
+                      one pass
++test=jobs            parameter writes during a job, the START queue and a
+                      held-off START, back-to-back jobs, reseed
++test=rows            data that differs in every token block, first and last
+                      rows and channels, every field of every beat
++test=core_reset      ``rst_n`` alone in mid-traffic with the streams one pass
+                      apart, re-arming, first access after the reset
++test=cfg_reset       ``cfg_rst_n`` alone in mid-job after odd and even event
+                      counts, every register read, first access after the reset
++test=phase           START and events at both alignments of ``cfg_clk``
+====================  =========================================================
 
 The project's own scripts cover the checks that the sign-off command does
 not make: the scan shift through every chain, a short four-state simulation
 in which no control output is unknown after reset, flat timing across the
 hierarchy, the feeder latency bound, utilization, the SLVT share and the
-IR-drop summation. The installed command ``signoff`` is the sign-off, at both
+summed static drop. The installed command ``signoff`` is the sign-off at both
 levels, and only SIGNOFF PASS counts as signed off.
