@@ -5,6 +5,10 @@
 
 THREADS          := 4
 
+# The tile's layout runs on 8 threads and the top's on 4, side by side.
+TILE_THREADS     := 8
+PNR_THREADS       = $(THREADS)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -13,7 +17,7 @@ SYNTH_RUN         = gatesyn tools/synth.tcl
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-PNR_RUN           = laypnr -exit -no_splash -no_init -threads $(THREADS)
+PNR_RUN           = laypnr -exit -no_splash -no_init -threads $(PNR_THREADS)
 FLOW_HOOKS       := tools/hooks
 LOG_CHECK         = tools/log_check.sh
 
@@ -27,6 +31,10 @@ EQUIV_WALL_S     := 1800
 # Simulation
 # ----------------------------------------------------------------------------
 SIM_RUN           = poppy sim
+
+# The project's own checks: four-state, one fixed seed, the testbench's
+# top module named first
+SIM_CHECK_RUN     = poppy sim --seed 1 --threads $(THREADS) --top
 
 # ----------------------------------------------------------------------------
 # Installation
