@@ -1,0 +1,182 @@
+# ============================================================================
+# checks.mk : own checks of targets outside sign-off
+# ============================================================================
+# Each check reads the newest database of each level, from placement to
+# the final stage. Run them all
+# with 'make checks', which goes on past a failure and ends in an error if
+# any check failed.
+
+CHECKS            := build/checks
+CHECK_TILES       := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
+CHECK_VERDICT      = checks/verdict.sh
+comma             := ,
+space             := $(subst ,, )
+RAM_MODEL         := $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+SIGNOFF_OUT       := build/signoff
+
+# The newest database of a level, from placement on
+final_db           = $(shell ls -t $(1)/[3-6]_*.odb 2>/dev/null | head -1)
+
+CHECK_TARGETS     := check-scan-tile check-scan-top check-reset-tile check-reset-top \
+                     check-feeder-latency check-utilization check-slvt check-ir-sum \
+                     check-flat-timing
+
+.PHONY: checks $(CHECK_TARGETS)
+checks:
+	@failed=""; \
+	for check in $(CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "CHECKS PASS: $(words $(CHECK_TARGETS)) checks"
+
+# ----------------------------------------------------------------------------
+# Cell models and exported databases
+# ----------------------------------------------------------------------------
+$(CHECKS)/cells.v: checks/liberty_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/liberty_models.py $@ $(SLOW_LIB_FILES) $(LEF_FILES)
+
+# Netlist and estimated parasitics of each level's latest database
+$(CHECKS)/wgu_tile/final.v $(CHECKS)/wgu_tile/estimated.spef: FORCE
+	@mkdir -p $(CHECKS)/wgu_tile
+	@test -n "$(call final_db,$(TILE))" || { echo "EXPORT FAIL: no database in $(TILE)"; exit 1; }
+	@EXPORT_DB=$(call final_db,$(TILE)) EXPORT_LIBS="$(SLOW_LIB_FILES)" \
+	EXPORT_NETLIST=$(CHECKS)/wgu_tile/final.v EXPORT_SPEF=$(CHECKS)/wgu_tile/estimated.spef \
+	$(PNR_RUN) checks/export.tcl > $(CHECKS)/wgu_tile/export.log 2>&1
+	@echo $(call final_db,$(TILE)) > $(CHECKS)/wgu_tile/source
+
+$(CHECKS)/wgu/final.v $(CHECKS)/wgu/estimated.spef: FORCE
+	@mkdir -p $(CHECKS)/wgu
+	@test -n "$(call final_db,$(TOP))" || { echo "EXPORT FAIL: no database in $(TOP)"; exit 1; }
+	@EXPORT_DB=$(call final_db,$(TOP)) EXPORT_LIBS="$(SLOW_LIB_FILES) $(RAM_LIB) $(TILE_VIEW_LIB)" \
+	EXPORT_NETLIST=$(CHECKS)/wgu/final.v EXPORT_SPEF=$(CHECKS)/wgu/estimated.spef \
+	$(PNR_RUN) checks/export.tcl > $(CHECKS)/wgu/export.log 2>&1
+	@echo $(call final_db,$(TOP)) > $(CHECKS)/wgu/source
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+check-scan-tile: $(CHECKS)/cells.v $(CHECKS)/wgu_tile/final.v
+	$(PYTHON) checks/scan_bench.py $(CHECKS)/scan_tile.sv $(CHECKS)/wgu_tile/final.v wgu_tile \
+	    $(TILE)/scan_chains.tsv
+	$(SIM_CHECK_RUN) scan_shift_bench $(CHECKS)/cells.v $(CHECKS)/wgu_tile/final.v \
+	    $(CHECKS)/scan_tile.sv > $(CHECKS)/scan_tile.log 2>&1 || true
+	@grep '^chain\|^SCAN' $(CHECKS)/scan_tile.log || true
+	@echo "netlist from $$(cat $(CHECKS)/wgu_tile/source)"
+	@$(CHECK_VERDICT) $(CHECKS)/scan_tile.log "SCAN SHIFT"
+
+check-scan-top: $(CHECKS)/cells.v $(CHECKS)/wgu_tile/final.v $(CHECKS)/wgu/final.v
+	$(PYTHON) checks/scan_bench.py $(CHECKS)/scan_top.sv $(CHECKS)/wgu/final.v wgu \
+	    $(TOP)/scan_chains.tsv $(foreach tile,$(CHECK_TILES),$(TILE)/scan_chains.tsv $(tile))
+	$(SIM_CHECK_RUN) scan_shift_bench $(CHECKS)/cells.v $(RAM_MODEL) $(CHECKS)/wgu_tile/final.v \
+	    $(CHECKS)/wgu/final.v $(CHECKS)/scan_top.sv > $(CHECKS)/scan_top.log 2>&1 || true
+	@grep '^chain\|^SCAN' $(CHECKS)/scan_top.log || true
+	@echo "netlists from $$(cat $(CHECKS)/wgu/source) and $$(cat $(CHECKS)/wgu_tile/source)"
+	@$(CHECK_VERDICT) $(CHECKS)/scan_top.log "SCAN SHIFT"
+
+# ----------------------------------------------------------------------------
+# Four-state reset of the RTL
+# ----------------------------------------------------------------------------
+check-reset-tile: $(CHECKS)/cells.v
+	$(SIM_CHECK_RUN) reset_tile_bench $(CHECKS)/cells.v $(TILE_RTL) checks/reset_tile_bench.sv \
+	    > $(CHECKS)/reset_tile.log 2>&1 || true
+	@grep -v '^warning: ce_in' $(CHECKS)/reset_tile.log | tail -20
+	@$(CHECK_VERDICT) $(CHECKS)/reset_tile.log "RESET X"
+
+check-reset-top: $(CHECKS)/cells.v
+	$(SIM_CHECK_RUN) reset_wgu_bench $(CHECKS)/cells.v $(RAM_MODEL) \
+	    $(TILE_RTL) $(filter-out $(TILE_RTL),$(TOP_RTL)) checks/reset_wgu_bench.sv \
+	    > $(CHECKS)/reset_top.log 2>&1 || true
+	@grep -v '^warning: ce_in' $(CHECKS)/reset_top.log | tail -20
+	@$(CHECK_VERDICT) $(CHECKS)/reset_top.log "RESET X"
+
+# ----------------------------------------------------------------------------
+# Feeder latency, buffer read to tile operand register
+# ----------------------------------------------------------------------------
+check-feeder-latency:
+	@mkdir -p $(CHECKS)
+	@test -n "$(call final_db,$(TOP))" || { echo "FEEDER LATENCY FAIL: no database in $(TOP)"; exit 1; }
+	LATENCY_DB=$(call final_db,$(TOP)) LATENCY_MACRO=fakeram_256x128 LATENCY_TILE=wgu_tile \
+	LATENCY_LIMIT=14 LATENCY_PLAN=12 LATENCY_RTL=rtl/wgu.sv \
+	$(PNR_RUN) checks/feeder_latency.tcl > $(CHECKS)/feeder_latency.log 2>&1 || true
+	@sed -n '/^tile/,$$p' $(CHECKS)/feeder_latency.log
+	@$(CHECK_VERDICT) $(CHECKS)/feeder_latency.log "FEEDER LATENCY"
+
+# ----------------------------------------------------------------------------
+# Tile utilization and SLVT share
+# ----------------------------------------------------------------------------
+# 58% after routing, within 2 points. The outline holds the synthesized
+# cells, their scan twins and 10% of the synthesized area for repair and the
+# clock tree at 58%, from 50% after the scan swap. Two points is a quarter
+# of that allowance, so a tile outside the band used it far otherwise than
+# planned and its outline should be sized again.
+check-utilization:
+	@mkdir -p $(CHECKS)
+	@test -n "$(call final_db,$(TILE))" || { echo "UTILIZATION FAIL: no database in $(TILE)"; exit 1; }
+	UTILIZATION_DB=$(call final_db,$(TILE)) UTILIZATION_TARGET=58 UTILIZATION_TOLERANCE=2 \
+	$(PNR_RUN) checks/utilization.tcl > $(CHECKS)/utilization.log 2>&1 || true
+	@$(CHECK_VERDICT) $(CHECKS)/utilization.log "UTILIZATION" || { grep '^UTILIZATION' $(CHECKS)/utilization.log; exit 1; }
+	@grep '^UTILIZATION' $(CHECKS)/utilization.log
+
+check-slvt:
+	@mkdir -p $(CHECKS)
+	@for level in $(TILE) $(TOP); do \
+	    db=$$(ls -t $$level/[3-6]_*.odb 2>/dev/null | head -1); \
+	    test -n "$$db" || { echo "SLVT SHARE FAIL: no database in $$level"; exit 1; }; \
+	    SLVT_DB=$$db SLVT_LIMIT=35 $(PNR_RUN) checks/slvt_share.tcl > $(CHECKS)/slvt_$$(basename $$level).log 2>&1; \
+	    grep '^SLVT' $(CHECKS)/slvt_$$(basename $$level).log; \
+	    $(CHECK_VERDICT) $(CHECKS)/slvt_$$(basename $$level).log "SLVT SHARE" > /dev/null || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Static drop of both levels, summed at the tiles
+# ----------------------------------------------------------------------------
+# 3% of 0.7 V at TT, shared as 0.5% in the tile and 2.5% at the top.
+check-ir-sum:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) checks/ir_sum.py $(SIGNOFF_OUT)/wgu_tile/ir $(SIGNOFF_OUT)/wgu/ir \
+	    $(subst $(space),$(comma),$(CHECK_TILES)) 0.7 3 \
+	    VDD:1 VSS:0 > $(CHECKS)/ir_sum.log 2>&1 || true
+	@cat $(CHECKS)/ir_sum.log
+	@$(CHECK_VERDICT) $(CHECKS)/ir_sum.log "IR SUM"
+
+# ----------------------------------------------------------------------------
+# Flat timing across the tile boundaries
+# ----------------------------------------------------------------------------
+# The sign-off runs' netlists and extracted parasitics once both levels have
+# them, else each level's latest database with estimated parasitics. Clocks
+# are propagated only when both databases hold a clock tree.
+flat_signoff      := $(and $(wildcard $(SIGNOFF_OUT)/wgu/parasitics/SS.spef),$(wildcard $(SIGNOFF_OUT)/wgu_tile/parasitics/SS.spef))
+flat_tree          = $(if $(or $(flat_signoff),$(and $(filter-out 3_%,$(notdir $(call final_db,$(TILE)))),$(filter-out 3_%,$(notdir $(call final_db,$(TOP)))))),1,0)
+
+ifneq ($(flat_signoff),)
+FLAT_INPUTS       :=
+flat_files         = FLAT_TILE_NETLIST=$(SIGNOFF_OUT)/wgu_tile/layout/final.v \
+                     FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/wgu/layout/final.v \
+                     FLAT_TILE_SPEF=$(SIGNOFF_OUT)/wgu_tile/parasitics/$(1).spef \
+                     FLAT_TOP_SPEF=$(SIGNOFF_OUT)/wgu/parasitics/$(1).spef \
+                     FLAT_SOURCE="sign-off netlists, extracted parasitics at $(1)"
+else
+FLAT_INPUTS       := $(CHECKS)/wgu_tile/final.v $(CHECKS)/wgu/final.v
+flat_files         = FLAT_TILE_NETLIST=$(CHECKS)/wgu_tile/final.v FLAT_TOP_NETLIST=$(CHECKS)/wgu/final.v \
+                     FLAT_TILE_SPEF=$(CHECKS)/wgu_tile/estimated.spef FLAT_TOP_SPEF=$(CHECKS)/wgu/estimated.spef \
+                     FLAT_SOURCE="$$(cat $(CHECKS)/wgu/source) and $$(cat $(CHECKS)/wgu_tile/source), estimated parasitics"
+endif
+
+# $(call flat_run,MODE,CORNER,SPEF CORNER,LIBERTY)
+flat_run           = $(call flat_files,$(3)) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=wgu \
+                     FLAT_TILES="$(CHECK_TILES)" FLAT_LIBS="$(4) $(RAM_LIB)" \
+                     FLAT_SDC=constraints/wgu_$(1).sdc FLAT_CLOCK_TREE=$(flat_tree) \
+                     $(PNR_RUN) checks/flat_timing.tcl > $(CHECKS)/flat_$(1)_$(2).log 2>&1 || true; \
+                     sed -n '/^mode/,$$p' $(CHECKS)/flat_$(1)_$(2).log; \
+                     $(CHECK_VERDICT) $(CHECKS)/flat_$(1)_$(2).log "FLAT TIMING" > /dev/null || failed=1
+
+check-flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	$(call flat_run,func,slow,SS,$(SLOW_LIB_FILES)); \
+	$(call flat_run,func,fast,FF,$(FAST_LIB_FILES)); \
+	$(call flat_run,shift,slow,SS,$(SLOW_LIB_FILES)); \
+	$(call flat_run,shift,fast,FF,$(FAST_LIB_FILES)); \
+	exit $$failed
