@@ -43,23 +43,32 @@ TILE_RTL         := rtl/wgu_pkg.sv rtl/wgu_clock_gate.sv rtl/wgu_full_adder.sv \
                     rtl/wgu_fp32_accum.sv rtl/wgu_result_shadow.sv rtl/wgu_tile.sv
 TILE_SDC         := constraints/wgu_tile_func.sdc
 TILE_SETTINGS    := flow/tile/settings.tcl flow/tile/pdn.tcl flow/tile/pins.order
-LAYOUT_SETTINGS   = $(LEF_FILES) $(SLOW_LIB_FILES) $(CELL_DONT_USE)
+LAYOUT_SETTINGS   = $(LEF_FILES) $(SLOW_LIB_FILES) $(CELL_DONT_USE) threads=$(TILE_THREADS)
 
 tile_layout_env   = RESULTS_DIR=$(TILE) REPORTS_DIR=$(TILE)/reports \
                     LEVEL_DIR=flow/tile LEVEL_SETTINGS=flow/tile/settings.tcl \
                     DESIGN=wgu_tile NETLIST=$(TILE)/1_synth.v SDC_FILE=$(TILE_SDC) \
                     LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIB_FILES)" \
-                    DONT_USE="$(CELL_DONT_USE)"
+                    FAST_LIB_FILES="$(FAST_LIB_FILES)" DONT_USE="$(CELL_DONT_USE)"
+
+$(TILE)/%: PNR_THREADS = $(TILE_THREADS)
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-equiv tile-check tile-early tile-picture
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-signoff
 all: tile
-tile: tile-place tile-equiv tile-check tile-early tile-views
+tile: tile-place tile-equiv tile-check tile-early tile-final tile-gds tile-views tile-picture
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
 tile-equiv: $(TILE)/equiv/passed
 tile-early: $(TILE)/early.passed
-tile-picture: $(TILE)/reports/3_place.png
+tile-cts: $(TILE)/4_cts.odb
+tile-grt: $(TILE)/5_1_grt.odb
+tile-route: $(TILE)/5_2_route.odb
+tile-eco: $(TILE)/5_3_eco.odb
+tile-final: $(TILE)/6_final.odb
+tile-gds: $(TILE)/6_final.gds
+tile-picture: $(TILE)/reports/6_final.png
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -130,6 +139,7 @@ tile_check_env    = LEVEL_DIR=flow/tile LEVEL_SETTINGS=flow/tile/settings.tcl \
                     CHECK_SCAN_CHAINS=4 CHECK_SCAN_MAX_LENGTH=1000
 
 .PHONY: tile-check
+tile-check: PNR_THREADS = $(TILE_THREADS)
 tile-check: $(TILE)/3_place.odb
 	$(tile_check_env) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 \
 	    | tee $(TILE)/logs/check_floorplan.log | sed -n '/^  \|^MISS\|^FLOORPLAN/p'
@@ -146,42 +156,104 @@ $(TILE)/early.passed: $(TILE)/stamps/early
 	@touch $@
 
 # ----------------------------------------------------------------------------
-# Views for the top: abstract and timing models of the placed tile
+# Clock tree, global route, detailed route, ECO and fill
 # ----------------------------------------------------------------------------
-# These come from the placement on ideal clocks, so the top can start before
-# the tile is routed; its clock latency is not in them yet.
-TILE_VIEW_SOURCE := 3_place
+# $(call tile_stage,STAGE,SOURCE,SCRIPTS) gives the stamp and the rule of a
+# stage that reads the database SOURCE and writes STAGE.odb.
+TILE_STAGE_COMMON := setup.tcl summary.tcl checks.tcl
 
-$(TILE)/stamps/views: $(TILE)/3_place.odb FORCE
-	$(call content_stamp,$(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE_SDC) flow/common/views.tcl flow/common/setup.tcl,$(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
+define tile_stage
+$(TILE)/stamps/$(1): $(TILE)/$(2).odb FORCE
+	$$(call content_stamp,$(TILE)/$(2).odb $(TILE_SDC) $(TILE_SETTINGS) $(addprefix flow/common/,$(TILE_STAGE_COMMON) $(3)) $$(wildcard $$(FLOW_HOOKS)/*.tcl),$$(LAYOUT_SETTINGS) $$(FAST_LIB_FILES))
+
+$(TILE)/$(1).odb: $(TILE)/stamps/$(1)
+	@mkdir -p $(TILE)/logs
+	$$(tile_layout_env) $$(PNR_RUN) flow/common/$(firstword $(3)) 2>&1 | tee $(TILE)/logs/$(1).log > /dev/null
+	$$(LOG_CHECK) $(TILE)/logs/$(1).log
+	@cat $(TILE)/reports/$(1)_summary.txt
+endef
+
+$(eval $(call tile_stage,4_cts,3_place,cts.tcl clock_report.tcl))
+$(eval $(call tile_stage,5_1_grt,4_cts,grt.tcl))
+$(eval $(call tile_stage,5_2_route,5_1_grt,route.tcl))
+$(eval $(call tile_stage,5_3_eco,5_2_route,eco.tcl))
+$(eval $(call tile_stage,6_final,5_3_eco,final.tcl clock_report.tcl))
+
+$(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS: the routed tile merged with the cells' layouts
+# ----------------------------------------------------------------------------
+$(TILE)/6_final.gds: $(TILE)/6_final.def flow/common/gds.py
+	LEF_FILES="$(LEF_FILES)" GDS_FILES="$(CELL_GDS_FILES)" LAYER_TECH=$(KLAYOUT_TECH) \
+	GDS_DEF=$< GDS_OUT=$@ GDS_TOP=wgu_tile \
+	$(PYTHON) flow/common/gds.py 2>&1 | tee $(TILE)/logs/6_gds.log | tail -2
+
+# ----------------------------------------------------------------------------
+# Views for the top: abstract and timing models of the routed tile
+# ----------------------------------------------------------------------------
+# Each Liberty view is written in a session with its own corner loaded, from
+# the routed tile with extracted wires and the propagated clock, so that the
+# tile's clock latency is in its arcs.
+TILE_VIEW_SOURCE := 6_final
+
+$(TILE)/stamps/views: $(TILE)/$(TILE_VIEW_SOURCE).odb FORCE
+	$(call content_stamp,$(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE_SDC) flow/common/views.tcl flow/common/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),$(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
 
 $(TILE)/wgu_tile.lef $(TILE)/wgu_tile_slow.lib: $(TILE)/stamps/views
-	$(tile_layout_env) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_NAME=wgu_tile_slow \
+	$(tile_layout_env) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_ROUTED=1 VIEW_NAME=wgu_tile_slow \
 	VIEW_LIB=$(TILE)/wgu_tile_slow.lib VIEW_LEF=$(TILE)/wgu_tile.lef \
-	$(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/5_views_slow.log > /dev/null
-	$(LOG_CHECK) $(TILE)/logs/5_views_slow.log
+	$(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/7_views_slow.log > /dev/null
+	$(LOG_CHECK) $(TILE)/logs/7_views_slow.log
 
 $(TILE)/wgu_tile_fast.lib: $(TILE)/stamps/views
-	$(tile_layout_env) LIB_FILES="$(FAST_LIB_FILES)" VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+	$(tile_layout_env) LIB_FILES="$(FAST_LIB_FILES)" VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_ROUTED=1 \
 	VIEW_NAME=wgu_tile_fast VIEW_LIB=$@ \
-	$(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/5_views_fast.log > /dev/null
-	$(LOG_CHECK) $(TILE)/logs/5_views_fast.log
+	$(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/7_views_fast.log > /dev/null
+	$(LOG_CHECK) $(TILE)/logs/7_views_fast.log
 
 $(TILE)/wgu_tile_typical.lib: $(TILE)/stamps/views
-	$(tile_layout_env) LIB_FILES="$(TYPICAL_LIB_FILES)" VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+	$(tile_layout_env) LIB_FILES="$(TYPICAL_LIB_FILES)" VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_ROUTED=1 \
 	VIEW_NAME=wgu_tile_typical VIEW_LIB=$@ \
-	$(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/5_views_typical.log > /dev/null
-	$(LOG_CHECK) $(TILE)/logs/5_views_typical.log
+	$(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(TILE)/logs/7_views_typical.log > /dev/null
+	$(LOG_CHECK) $(TILE)/logs/7_views_typical.log
 
 .PHONY: tile-views
 tile-views: $(TILE)/wgu_tile.lef $(TILE)/wgu_tile_slow.lib $(TILE)/wgu_tile_fast.lib $(TILE)/wgu_tile_typical.lib
 
 # ----------------------------------------------------------------------------
-# Picture of the placed tile
+# Pictures of the placed and the routed tile
 # ----------------------------------------------------------------------------
 $(TILE)/reports/3_place.png: $(TILE)/3_place.def flow/common/picture.py
 	LEF_FILES="$(LEF_FILES)" PICTURE_DEF=$(TILE)/3_place.def PICTURE_PNG=$@ \
 	$(PYTHON) flow/common/picture.py > $(TILE)/logs/picture.log 2>&1
+
+# The routed picture is the one kept in runs/ (wgu_tile.png).
+$(TILE)/reports/6_final.png: $(TILE)/6_final.def flow/common/picture.py
+	LEF_FILES="$(LEF_FILES)" PICTURE_DEF=$(TILE)/6_final.def PICTURE_PNG=$@ \
+	PICTURE_LAYERS="OUTLINE M2 M3 M4 M5 M6" PICTURE_WIDTH=400 \
+	$(PYTHON) flow/common/picture.py > $(TILE)/logs/picture_final.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Static drop of the tile's grid
+# ----------------------------------------------------------------------------
+# The tile's share of the specification's 3% per rail is 0.5%. Every net
+# toggles in half the cycles, the most that random operand data gives without
+# glitches. Propagated activity is not used: through the compressor trees it
+# counts glitches, up to 24 toggles a cycle.
+.PHONY: tile-ir
+tile-ir: PNR_THREADS = $(TILE_THREADS)
+tile-ir: $(TILE)/6_final.odb
+	$(tile_layout_env) LIB_FILES="$(TYPICAL_LIB_FILES)" IR_ACTIVITY=0.5 IR_SUPPLY=0.7 IR_LIMIT_PCT=0.5 \
+	$(PNR_RUN) flow/common/ir.tcl 2>&1 | tee $(TILE)/logs/8_ir.log > /dev/null
+	@cat $(TILE)/reports/ir.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off of the tile
+# ----------------------------------------------------------------------------
+# The whole run takes minutes; only one runs on the machine at a time.
+tile-signoff: $(TILE)/6_final.def $(TILE)/6_final.gds $(TILE)/1_synth.v
+	$(SIGNOFF) run signoff/wgu_tile.toml
 
 # ============================================================================
 # Top (wgu)
@@ -192,6 +264,18 @@ $(TILE)/reports/3_place.png: $(TILE)/3_place.def flow/common/picture.py
 
 ifneq ($(wildcard flow/top/top.mk),)
 all: top
+endif
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+# The tile is signed off first, since the top's check of its levels needs the
+# tile's passing run on the same GDS and RTL. The tile's own drop estimate
+# stands in while the sign-off has no workload activity.
+.PHONY: signoff
+signoff: tile-signoff tile-ir
+ifneq ($(shell grep -s '^signoff-top:' flow/top/top.mk),)
+	$(MAKE) signoff-top
 endif
 
 # ============================================================================

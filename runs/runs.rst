@@ -16,6 +16,9 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2, 
 001  tile   floorplan  --        --        --         --        --   2369, 58%         12,980
 002  tile   placement  +6.4      0         -11.1      --        --   2415, 51%         13,503
 003  tile   placement  +7.0      0         +3.2       0         --   2435, 52%         13,631
+004  tile   tree       +34.4     0         +7.9       --        --   2505, 54%         14,312
+005  tile   sign-off   +34.3     0         +7.8       0         0    2532, 54%         14,671
+006  tile   sign-off   +38.8     0         +5.7       0         0    2549, 59%         14,848
 101  top    placement  -26.8     -55.9     +24.6      --        --   58,859, 63%       66,799
 102  top    placement  +16.2     0         +21.8      2,993     --   58,814, 63%       66,031
 103  top    placement  -6.5      -8.9      +23.0      2,656     --   58,921, 63%       67,739
@@ -32,9 +35,12 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2, 
 116  top    placement  +0.3      0         +24.7      0         --   58,095, 62%       63,653
 ===  =====  =========  ========  ========  =========  ========  ===  ================  ======
 
-A dash marks a figure that the run did not produce: no run has been routed
-yet, so no DRC count exists. Hold at SS on ideal clocks is shown for
-completeness only; hold is closed after the clock tree, at the FF corner.
+A dash marks a figure that the run did not produce. Hold at SS on ideal
+clocks is shown for completeness only; hold is closed after the clock tree,
+at the FF corner. From run 004 on, the tile's rows give timing after the
+clock tree with propagated clocks and hold at FF: run 004 on estimated wires,
+and runs 005 and 006 as the sign-off timed them on extracted wires. DRC
+counts the router's checker and the sign-off's deck on the final database.
 
 Records
 =======
@@ -42,6 +48,14 @@ Records
 - `001 <001-outline-for-scan.rst>`_: tile outline sized for scan flops.
 - `002 <002-port-buffers.rst>`_: port buffers and cells barred in layout.
 - `003 <003-checks-seen-failing.rst>`_: the flow's checks seen to fail.
+- `004 <004-tile-clock-tree-and-grid.rst>`_: tile clock tree and the M5 strap pitch.
+- `005 <005-tile-routed-first-signoff.rst>`_: tile routed to GDS, first whole sign-off.
+- `006 <006-tile-outline-and-signoff.rst>`_: tile outline at 58%, routed sign-off.
+
+The routed tile of run 006 is shown below (M2 to M6 and the cell outlines;
+``make tile-picture`` draws it from the final DEF).
+
+.. image:: wgu_tile.png
 - `101 <101-top-regions.rst>`_: top level, first placements and regions (runs 101 and 102).
 - `102 <102-top-congestion.rst>`_: top level, congestion at the stream region (runs 102 to 104).
 - `103 <103-top-repair.rst>`_: top level, long wires and repair rounds (runs 105 to 110).

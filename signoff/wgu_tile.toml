@@ -46,6 +46,14 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["act_data[71]", "grad_data[71]"]
+reason = "bit 7 of a block's E4M3 scale byte is zero by the specification, so the tile does not read it"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -42,8 +42,10 @@ puts $stats [format "%-16s %.1f" slvt_pct  [expr {100.0 * $slvt / $cells}]]
 # ----------------------------------------------------------------------------
 # The core is sized for the final utilization: the synthesized cells, the
 # extra area of their scan twins, and a share for repair buffers and the
-# clock tree. It is then rounded up to whole steps, so that the outline is
-# made of whole rows and sites and lands on the top's tracks.
+# clock tree. It is then rounded to whole steps, so that the outline is made
+# of whole rows and sites and lands on the top's tracks. The nearest step is
+# taken, since a width step of 1.728 um rounded up can add 7% to the core,
+# which is four points of the final utilization.
 set db [ord::get_db]
 set scan_area 0.0
 foreach inst [$block getInsts] {
@@ -56,9 +58,9 @@ foreach inst [$block getInsts] {
 puts $stats [format "%-16s %.1f" scan_um2  $scan_area]
 close $stats
 set core_area [expr {($cell_area * (1.0 + $design_growth) + $scan_area) / $design_utilization}]
-set width_steps  [expr {int(ceil(sqrt($core_area / $design_aspect) / $width_step))}]
+set width_steps  [expr {int(round(sqrt($core_area / $design_aspect) / $width_step))}]
 set width        [expr {$width_steps * $width_step}]
-set height_steps [expr {int(ceil($width * $design_aspect / $height_step))}]
+set height_steps [expr {int(round($width * $design_aspect / $height_step))}]
 set height       [expr {$height_steps * $height_step}]
 puts [format "outline %.3f x %.3f um for %.1f um2 of cells and %.1f um2 for scan" \
     $width $height $cell_area $scan_area]

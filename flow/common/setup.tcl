@@ -34,6 +34,17 @@ proc read_libraries {} {
     read_timing
 }
 
+# Slow and fast corners in one session, for the stages that repair hold.
+proc read_corners {} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+}
+
 # The flow leaves scan enable free, so that shift paths get hold repair.
 proc read_constraints {} {
     set ::free_scan_enable 1
@@ -41,6 +52,13 @@ proc read_constraints {} {
     set_dont_use $::env(DONT_USE)
     source $::env(PLATFORM_DIR)/setRC.tcl
     hook after_constraints
+}
+
+# Extracted wires reach the timer through a SPEF file.
+proc read_extracted {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }
 
 proc um {value} {

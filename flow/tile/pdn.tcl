@@ -15,9 +15,11 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 
 # Straps
-# M5 pitch is ten top-level M3/M5/M7 steps (0.576 um), so the straps of every
-# tile copy fall on the same top tracks.
-add_pdn_stripe -grid tile -layer M5 -width 0.120 -spacing 0.072 -pitch 5.760 -offset 1.152
+# M5 pitch is five top-level M3/M5/M7 steps (0.576 um), so the straps of every
+# tile copy fall on the same top tracks. At twice this pitch the 32 result
+# shadow gates, which stand together midway between two straps, dropped 0.72%
+# through the M1 and M2 rails, over the tile's 0.5%.
+add_pdn_stripe -grid tile -layer M5 -width 0.120 -spacing 0.072 -pitch 2.880 -offset 1.152
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 1.350
 
 add_pdn_connect -grid tile -layers {M1 M2}

@@ -51,3 +51,42 @@ set scan_exclude       {}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.70
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The clock pin slew must stay under 60 ps at the typical corner, so the
+# tree aims at 60 ps at SS. The skew bound keeps the port registers within
+# 30 ps of the mean arrival, which the top's budgets count from.
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer  BUFx16f_ASAP7_75t_R
+set clock_max_slew     60
+set clock_max_skew     25
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold is kept 8 ps clear at FF, to leave room for the few ps that the top's
+# flat timing can find inside the tile. The setup margins cover the step
+# from estimated to routed wires.
+set cts_setup_margin   10
+set cts_hold_margin    8
+set grt_setup_margin   5
+set grt_hold_margin    8
+set eco_setup_margin   0
+set eco_hold_margin    5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustments  {M2 0.40 M3 0.30 M4 0.20 M5 0.20 M6 0.10}
+set route_bottom_layer M2
+set route_top_layer    M6
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# The filler placement needs fillers of each threshold flavour in the rows.
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                        FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
