@@ -71,7 +71,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=phase"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/wgu_model_pkg.sv",

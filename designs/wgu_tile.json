@@ -12,8 +12,18 @@
     "rtl/wgu_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "wgu_tb",
     "files": [
@@ -50,13 +60,25 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=phase"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/wgu_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/settings.tcl", "sdc": ["constraints/wgu_tile_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/settings.tcl",
+    "sdc": [
+      "constraints/wgu_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
