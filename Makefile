@@ -286,23 +286,21 @@ endif
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Run with make -k, so that one failure does not hide the others.
+# Run with make -k -j3, so that one failure does not hide the others and the
+# two sign-off runs go side by side with the flow.
 CI               := build/ci
+CI_CHECKS        := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-tile-signoff ci-tile-flow ci-top-signoff ci-top-flow
-ci: ci-tile-signoff ci-tile-flow ci-top-signoff ci-top-flow
+.PHONY: ci ci-tile-signoff ci-top-signoff ci-flow
+ci: ci-tile-signoff ci-top-signoff ci-flow
 
 ci-tile-signoff:
-	$(SIGNOFF) run signoff/wgu_tile.toml --only lock,design,bench --out $(CI)/signoff_wgu_tile
-
-ci-tile-flow: tile-place tile-equiv tile-check tile-early tile-views
+	$(SIGNOFF) run signoff/wgu_tile.toml --only $(CI_CHECKS) --out $(CI)/signoff_wgu_tile
 
 ci-top-signoff:
-ifneq ($(wildcard signoff/wgu.toml),)
-	$(SIGNOFF) run signoff/wgu.toml --only lock,design,bench --out $(CI)/signoff_wgu
-endif
+	$(SIGNOFF) run signoff/wgu.toml --only $(CI_CHECKS) --out $(CI)/signoff_wgu
 
-ci-top-flow:
-ifneq ($(wildcard flow/top/top.mk),)
-	$(MAKE) top-early top-check
-endif
+# The tile through placement with its equivalence, floorplan check and early
+# sign-off; the top through placement on the tile's views, with its early
+# sign-off and floorplan check.
+ci-flow: tile-place tile-equiv tile-check tile-early top-early top-check
