@@ -30,7 +30,7 @@ name = "fakeram_256x128"
 # The tile is hardened on its own and placed eight times.
 [[macro]]
 name = "wgu_tile"
-lef  = "build/wgu_tile/wgu_tile.lef"
+lef  = "build/wgu/wgu_tile_abstract.lef"
 gds  = "build/wgu_tile/6_final.gds"
 lib  = { slow = "build/wgu_tile/wgu_tile_slow.lib", typical = "build/wgu_tile/wgu_tile_typical.lib", fast = "build/wgu_tile/wgu_tile_fast.lib" }
 
@@ -42,3 +42,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's scan flops are swapped in after the floorplan and chained after the first placement; the RTL ties scan_out[6:0] low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The register file answers every access with OKAY (Eisenach-WGU Interface
+# Specification, Section 4.1): offsets that hold no register read 0 and
+# ignore writes, so both response codes are constant.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access is answered OKAY, offsets without a register included (Interface Specification, Section 4.1)"
+
+# Accesses are word aligned and address bits 1:0 are ignored (Eisenach-WGU
+# Interface Specification, Section 4.1).
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[1]", "s_axil_awaddr[0]", "s_axil_araddr[1]", "s_axil_araddr[0]"]
+reason = "accesses are word aligned and address bits 1:0 are ignored (Interface Specification, Section 4.1)"

@@ -12,9 +12,10 @@ source $::env(LEVEL_SETTINGS)
 # Tool-specific settings live in hook files outside the flow.
 proc hook {name} {
     set file [file join $::env(FLOW_HOOKS) $name.tcl]
-    if {[file exists $file]} {
-        uplevel #0 [list source $file]
+    if {![file exists $file]} {
+        error "no hook $name ($file)"
     }
+    uplevel #0 [list source $file]
 }
 
 proc read_physical {} {

@@ -114,7 +114,8 @@ foreach gap [list [expr {$band_y - $south_y - $tile_h}] [expr {$north_y - $band_
 # collector strip, so it may set the width instead of the tile rows.
 set pair_w     [expr {2 * $ram_w + [to_dbu $pair_channel]}]
 set pipe_min   [to_dbu $pipeline_width]
-set band_need  [expr {[to_dbu $band_west] + 4 * $pair_w + $pipe_min + [to_dbu $east_strip] + [to_dbu 2]}]
+set pair_step  [expr {$pair_w + [to_dbu $pair_gap]}]
+set band_need  [expr {[to_dbu $band_west] + 2 * $pair_step + 2 * $pair_w + $pipe_min + [to_dbu $east_strip] + [to_dbu 2]}]
 set tile_need  [expr {$tile_east + [to_dbu 2] + [to_dbu $east_strip]}]
 set die_w      [up [expr {max($band_need, $tile_need)}] $grid_x]
 set core_x1    [expr {$core_x0 + [down [expr {$die_w - 2 * $core_x0}] $site_w]}]
@@ -166,10 +167,10 @@ proc m5_track_shift {inst direction} {
 }
 
 set act_x  [up [to_dbu $band_west] $grid_x]
-set grad_x [expr {$die_w - [to_dbu $east_strip] - [to_dbu 2] - 2 * $pair_w}]
+set grad_x [expr {$die_w - [to_dbu $east_strip] - [to_dbu 2] - $pair_step - $pair_w}]
 foreach operand {act grad} start [list $act_x $grad_x] {
   for {set pair 0} {$pair < 2} {incr pair} {
-    set x [expr {$start + $pair * $pair_w}]
+    set x [expr {$start + $pair * $pair_step}]
     foreach half {low high} orient {MY R0} direction {1 -1} dx [list 0 [expr {$ram_w + [to_dbu $pair_channel]}]] {
       set inst [dict get $ram_of ${operand}_${pair}_${half}]
       $inst setOrient $orient
@@ -273,9 +274,13 @@ global_connect
 set band_top  [expr {$band_y + $ram_h}]
 set west_end  [expr {[[[dict get $ram_of act_0_low] getBBox] xMin] - [to_dbu $macro_halo_x]}]
 set east_x    [expr {$die_w - [to_dbu $east_strip]}]
+# The stream and collector regions reach into the channels above and below
+# the band, where no tile stands, so that their clock leaf buffers find
+# room beside their registers.
+set channel_low  [expr {$south_y + $tile_h}]
 set region_boxes [dict create \
-  streams   [list $core_x0 $band_y $west_end $band_top] \
-  collector [list $east_x  $band_y $core_x1  $band_top] \
+  streams   [list $core_x0 $channel_low $west_end $north_y] \
+  collector [list $east_x  $channel_low $core_x1  $north_y] \
   config    [list $east_x  $north_y $core_x1 $core_y1]]
 
 proc driver_of {net} {

@@ -19,6 +19,12 @@ set places [dict create \
   channel_2_3 [list [[inst_box u_tile_2] xMax] [[inst_box u_tile_3] xMin]] \
   north_east  [list [[inst_box u_tile_3] xMax] $die_w]]
 
+# Above each tile column, for the chains of its two tiles
+for {set column 0} {$column < 4} {incr column} {
+  set box [inst_box u_tile_$column]
+  dict set places column_$column [list [$box xMin] [$box xMax]]
+}
+
 # ----------------------------------------------------------------------------
 # Pin order
 # ----------------------------------------------------------------------------

@@ -32,7 +32,8 @@ estimate_parasitics -placement
 
 set design_wns [sta::worst_slack -max]
 set design_tns [sta::total_negative_slack -max]
-report_failing_paths -format tsv -file $reports/place_failing_design.tsv
+set failing_paths_file $reports/place_failing_design.tsv
+hook failing_paths
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -41,7 +42,7 @@ report_failing_paths -format tsv -file $reports/place_failing_design.tsv
 # place in the netlist for the equivalence check. The top's free area is
 # about three times its cell area, so repair may spend area on paths that
 # miss by far (the repair's stock price stops at such paths).
-set_opt_config -area_per_period $area_per_period
+hook repair_price
 repair_timing -setup -skip_pin_swap
 detailed_placement
 estimate_parasitics -placement
@@ -60,7 +61,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $reports/place_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold_paths.txt
-report_failing_paths -format tsv -file $reports/place_failing.tsv
+set failing_paths_file $reports/place_failing.tsv
+hook failing_paths
 report_design_area > $reports/place_area.txt
 
 set cells 0

@@ -14,6 +14,9 @@ set flow_top [file dirname [file normalize [info script]]]
 # capture registers and the hold buffers of its 276 macro inputs. The band
 # starts 30 um in from the west edge, so that both stream inputs (port,
 # skid and control registers, about 1,600 um2) sit beside their pins.
+# The two pairs of an operand stand 0.576 um apart: backed onto each other,
+# their M4 blockages were 0.04 um apart, under the router's spacing rule,
+# and the pipelines give up that width.
 set core_site        asap7sc7p5t
 set site_width       0.054
 set row_height       0.270
@@ -25,7 +28,8 @@ set channel_limit    12.0
 set tile_to_macro    12.0
 set pair_channel     12.0
 set band_west        30.0
-set pipeline_width   60.0
+set pair_gap         0.576
+set pipeline_width   58.8
 set east_strip       30.0
 set keepout_size     30.0
 
@@ -103,3 +107,41 @@ set place_density    0.60
 # of the period
 set repair_max_wire  80
 set area_per_period  20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Slew is aimed below the 60 ps limit at typical, because the tree is built
+# at the slow corner. The stream and collector regions are full, so their
+# leaf buffers stand outside them: small clusters keep those leaves' slew
+# and arrival close to the rest.
+set clock_estimate_layer   M5
+set clock_root_buffer      BUFx24_ASAP7_75t_R
+set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_slew         50
+set clock_max_skew         70
+set clock_repair_skew      30
+set clock_cluster_size     16
+set clock_cluster_diameter 30
+
+# Buffers at the cfg_clk root until its registers' mean arrival is within
+# half a buffer delay of clk's
+set cfg_delay_buffer       BUFx4_ASAP7_75t_R
+set cfg_balance_tolerance  12
+set cfg_delay_limit        12
+
+# Hold slack aimed at beyond the 10 ps uncertainty, for the routed wires
+set hold_margin            5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals stay on M2 to M7 (M1 only to reach pins); M8 and M9 carry power.
+# The stream inputs' nets leave the west end of the band over the macros,
+# where M2 to M4 are blocked, so global routing keeps more of M5 to M7.
+set route_adjustment   {M2 0.40 M3 0.30 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
+set route_iterations   64
+set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                        FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set rc_rules           rcx_patterns.rules
+set eco_rounds         4

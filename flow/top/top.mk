@@ -10,28 +10,48 @@ TOP_SDC          := constraints/wgu_func.sdc
 TOP_SETTINGS     := flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pdn.tcl \
                     flow/top/pins.tcl flow/top/wgu.pins
 
-# The tile is a hardened block: its outline and pins from its LEF, its
-# timing from its slow Liberty view.
-TILE_VIEW_LEF    ?= $(TILE)/wgu_tile.lef
+# The tile is a hardened block: its outline and pins from an abstract of its
+# routed database, its timing from its Liberty views.
+TILE_VIEW_LEF    ?= $(TOP)/wgu_tile_abstract.lef
 TILE_VIEW_LIB    ?= $(TILE)/wgu_tile_slow.lib
 RAM_LEF          := $(ASAP7_LEF_DIR)/fakeram_256x128.lef
 RAM_LIB          := $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
+TILE_VIEW_FAST   ?= $(TILE)/wgu_tile_fast.lib
+TILE_VIEW_TYP    ?= $(TILE)/wgu_tile_typical.lib
+
 TOP_LEF_FILES     = $(LEF_FILES) $(RAM_LEF) $(TILE_VIEW_LEF)
 TOP_LIB_FILES     = $(SLOW_LIB_FILES) $(RAM_LIB) $(TILE_VIEW_LIB)
+TOP_FAST_LIBS     = $(FAST_LIB_FILES) $(RAM_LIB) $(TILE_VIEW_FAST)
+TOP_TYP_LIBS      = $(TYPICAL_LIB_FILES) $(RAM_LIB) $(TILE_VIEW_TYP)
 
 top_layout_env    = RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
                     LEVEL_DIR=flow/top LEVEL_SETTINGS=flow/top/settings.tcl \
                     DESIGN=wgu NETLIST=$(TOP)/1_synth.v SDC_FILE=$(TOP_SDC) \
                     LEF_FILES="$(TOP_LEF_FILES)" LIB_FILES="$(TOP_LIB_FILES)" \
-                    DONT_USE="$(CELL_DONT_USE)"
+                    DONT_USE="$(CELL_DONT_USE)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+                    TYPICAL_LIB_FILES="$(TOP_TYP_LIBS)"
 
 .PHONY: top top-synth top-floorplan top-place top-early top-check top-power-sources top-picture
+.PHONY: top-cts top-route top-eco top-final top-gds top-signoff signoff-top
 all: top
-top: top-place
+top: top-gds top-picture
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Tile abstract
+# ----------------------------------------------------------------------------
+$(TOP)/wgu_tile_abstract.lef: $(TILE)/6_final.odb flow/top/tile_abstract.tcl $(FLOW_HOOKS)/tile_abstract.tcl
+	@mkdir -p $(TOP)/logs
+	TILE_DB=$< TILE_ABSTRACT=$@ TILE_EDGE_DETAIL=1.0 \
+	$(PNR_RUN) flow/top/tile_abstract.tcl 2>&1 | tee $(TOP)/logs/0_tile_abstract.log > /dev/null
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -75,6 +95,47 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place
 $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb ;
 
 # ----------------------------------------------------------------------------
+# Clock tree, hold and setup repair
+# ----------------------------------------------------------------------------
+TOP_LATE_SETTINGS := $(TOP_SETTINGS) flow/common/setup.tcl flow/top/summary.tcl \
+                     flow/top/clock_report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+TOP_LATE_VIEWS     = $(TOP_LEF_FILES) $(TOP_LIB_FILES) $(TOP_FAST_LIBS) $(CELL_DONT_USE)
+
+# $(call top_stage,STAGE,SOURCE,SCRIPT) gives the stamp and the rule of a
+# stage that reads the database SOURCE and writes STAGE.odb.
+define top_stage
+$(TOP)/stamps/$(1): $(TOP)/$(2).odb FORCE
+	$$(call content_stamp,$(TOP)/$(2).odb $$(TOP_SDC) $$(TOP_LATE_SETTINGS) flow/top/$(3) $$(TILE_VIEW_LIB) $$(TILE_VIEW_FAST),$$(TOP_LATE_VIEWS))
+
+$(TOP)/$(1).odb: $(TOP)/stamps/$(1)
+	@mkdir -p $(TOP)/logs
+	$$(top_layout_env) $$(PNR_RUN) flow/top/$(3) 2>&1 | tee $(TOP)/logs/$(1).log > /dev/null
+	$$(LOG_CHECK) $(TOP)/logs/$(1).log
+	@cat $(TOP)/reports/$(1)_summary.txt
+endef
+
+$(eval $(call top_stage,4_cts,3_place,cts.tcl))
+$(eval $(call top_stage,5_1_grt,4_cts,grt.tcl))
+$(eval $(call top_stage,5_2_route,5_1_grt,route.tcl))
+$(eval $(call top_stage,5_3_eco,5_2_route,eco.tcl))
+$(eval $(call top_stage,6_final,5_3_eco,final.tcl))
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/wgu.lef: $(TOP)/6_final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS: the routed top with the cells' and the tile's layouts
+# ----------------------------------------------------------------------------
+# The buffer macro has no layout in the kit and stays an empty cell, a
+# black box to the sign-off.
+TILE_GDS         ?= $(TILE)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE_GDS) flow/top/gds.py
+	LEF_FILES="$(TOP_LEF_FILES)" GDS_FILES="$(CELL_GDS_FILES)" GDS_BLOCKS=$(TILE_GDS) \
+	GDS_BLACK_BOXES=fakeram_256x128 LAYER_TECH=$(KLAYOUT_TECH) \
+	GDS_DEF=$< GDS_OUT=$@ GDS_TOP=wgu \
+	$(PYTHON) flow/top/gds.py 2>&1 | tee $(TOP)/logs/6_gds.log | tail -1
+
+# ----------------------------------------------------------------------------
 # Bump feed points for the static drop, from the floorplan's M9 straps
 # ----------------------------------------------------------------------------
 top-power-sources: $(TOP)/2_floorplan.odb
@@ -82,15 +143,13 @@ top-power-sources: $(TOP)/2_floorplan.odb
 	$(PNR_RUN) flow/top/power_sources.tcl 2>&1 | tee $(TOP)/logs/power_sources.log | tail -1
 
 # ----------------------------------------------------------------------------
-# Picture of the placed top
+# Picture of the routed top
 # ----------------------------------------------------------------------------
-top-picture: $(TOP)/reports/3_place.png
+top-picture: $(TOP)/reports/6_final.png
 
-$(TOP)/reports/3_place.png: $(TOP)/3_place.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(TOP))/runtime \
-	PICTURE_LEFS="$(abspath $(TOP_LEF_FILES))" PICTURE_DEF=$(abspath $<) \
-	PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1400 \
-	openroad -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
+$(TOP)/reports/6_final.png: $(TOP)/6_final.def flow/common/picture.py
+	LEF_FILES="$(TOP_LEF_FILES)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+	PICTURE_LAYERS="OUTLINE M7 M9" $(PYTHON) flow/common/picture.py > $(TOP)/logs/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the specification
@@ -119,3 +178,13 @@ $(TOP)/early.passed: $(TOP)/stamps/early
 	@touch $@
 
 top-early: $(TOP)/early.passed
+
+# ----------------------------------------------------------------------------
+# Sign-off of the routed top
+# ----------------------------------------------------------------------------
+# The check of the levels reads the tile's own whole run, so the tile is
+# signed off first. Only one whole run may use the machine at a time.
+top-signoff: $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/wgu.toml
+
+signoff-top: top-signoff

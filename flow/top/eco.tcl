@@ -1,0 +1,46 @@
+# ============================================================================
+# eco.tcl : repair of the last violations on the routed top
+# ============================================================================
+
+source $::env(FLOW_COMMON)/setup.tcl
+
+read_corners
+read_db $results/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set extract_args [list -for_timing -ext_model_file $platform/$rc_rules]
+extract_parasitics {*}$extract_args
+set routed_wns  [sta::worst_slack -max -corner slow]
+set routed_hold [sta::worst_slack -min]
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_setup_before.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/eco_hold_before.txt
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# Fill is taken out first, so that new cells find rows, and laid again after.
+remove_fillers
+hook routed_repair
+filler_placement $filler_cells
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+hook route_finish
+set markers $router_markers
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# The database is written first, because extraction drops the router's
+# patches.
+write_db $results/5_3_eco.odb
+extract_parasitics {*}$extract_args
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > $reports/eco_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/eco_hold_paths.txt
+source $flow_top/summary.tcl
+write_summary $reports/5_3_eco_summary.txt [list routed_wns_ps [format %.1f $routed_wns] \
+  routed_hold_ps [format %.1f $routed_hold] router_markers $markers]
+
