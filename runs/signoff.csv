@@ -1,4 +1,5 @@
 name,figure,value
+wgu_tile,bench_macs_per_cycle,256
 wgu_tile,cell_area_um2,2548.77
 wgu_tile,core_area_um2,4358.6
 wgu_tile,die_area_um2,4358.6
@@ -6,6 +7,7 @@ wgu_tile,excepted_endpoints,0
 wgu_tile,exceptions,2
 wgu_tile,hold_slack_ns,0.00566
 wgu_tile,period_ns,0.941
+wgu_tile,power_mw,7.81375
 wgu_tile,setup_slack_ns,0.038776
 wgu_tile,synth_cells,12890
 wgu_tile,timed_endpoints,15560
