@@ -8,7 +8,7 @@ multiply-accumulates per cycle. It is hardened in ASAP7 at 1.0625 GHz
 (941 ps) as a feeder top `wgu` with eight buffer macros and eight identical
 tiles `wgu_tile`.
 
-![Placed tile](runs/wgu_tile_placed.png)
+![Routed tile](runs/wgu_tile.png)
 
 ## Targets and results
 
@@ -36,19 +36,20 @@ an estimate.
 
 The design is not signed off. It is signed off only when the installed
 `signoff` command gives SIGNOFF PASS at both levels and the project's own
-checks pass.
+checks pass. The figures below come from commit ad2c297.
 
-Closed so far: the RTL of both levels, the reference model and its
-hand-worked cases, the unit testbenches, synthesis and placement of both
-levels with setup met at SS at placement, the floorplan and scan targets that the
-floorplan check holds, and equivalence of the placed tile with its RTL.
+Closed: the tile is routed to GDS with its views, and its whole sign-off run
+(runs/signoff.csv) passes every check but gatesim: setup +38.8 ps at SS,
+hold +5.7 ps at FF, 14,848 cells on a 46.656 x 93.420 um outline (59.1%),
+power 7.8 mW, static drop and DRC clean. The top testbench passes with 256
+multiply-accumulates per cycle, and mutants and coverage run in CI.
 
-Open: the top testbench does not build yet (the simulator's C++ for it
-exhausts memory), which is the one item in `signoff/pending`, so the bench
-check fails and the throughput is not measured by it. The clock tree,
-routing, GDS and the final hand-off views are not made yet, the own checks
-under `checks/` have not run, and the static drop exists only as an
-estimate.
+Open, each with its figure in `signoff/pending`: gate-level runs from a
+random start fail on RTL assertions evaluated before reset; the routed top
+(run 125) keeps 91 router markers at the west end of the stream region and
+misses setup by 191.8 ps on the stream inputs, so it has no final database,
+GDS or whole sign-off run; the summed static drop and flat timing wait for
+that database.
 
 ## Tools
 
