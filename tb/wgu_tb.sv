@@ -333,6 +333,18 @@ module wgu_tb;
       return value;
     endfunction
 
+    // Lane 0 alone, so that every lane after the transform holds the same
+    // magnitude. The fractions 0x40 and 0x28 give the magnitudes 1536 and
+    // 1344, which E4M3 scales 0x18 and 0x16 hold exactly (Specification,
+    // Section 2.2), so every lane quantizes to 6 with no rounding at all and
+    // the random bytes of the gradient LFSRs change nothing.
+    static function logic [255:0] lane0_block(input bit sign, input int exponent, input int fraction);
+      logic [255:0] value;
+      value = '0;
+      value[15:0] = bf16(sign, exponent, fraction);
+      return value;
+    endfunction
+
     // Zero blocks, the smallest maximum, exponent extremes, flushed lanes
     static function logic [255:0] edge_block(input int k, input int c, input bit gradient);
       logic [255:0] value;
@@ -1110,6 +1122,54 @@ module wgu_tb;
       fail($sformatf("underflow data gives %0d zero results", zero));
     end
 
+    // Cancellation and a rounding carry (Specification, Sections 2.2 and 2.4).
+    // Every block holds lane 0 alone, so a block adds exactly
+    // 2304 x ma x mg x 2^X to dW[i][j]. Gradient rows are positive, and odd
+    // rows are negated throughout, so their sums are the negated ones.
+    // Channels 0 to 7: token blocks 0 to 3 add 63 x 2^(c-10), 63 x 2^(c-4),
+    // 63 x 2^(c+2) and 63 x 2^(c+8), which sum to (2^24 - 1) x 2^(c-10), the
+    // largest FP32 value below 2^(c+14). Token block 4 adds 1.125 x 2^(c-11),
+    // over half a unit in the last place, so the sum rounds up to 2^(c+14)
+    // and the exponent steps up in the rounding.
+    // Channels 8 to 15: token blocks 5 and 6 add V and V x 2^-10, and token
+    // block 7 subtracts V again, which leaves V x 2^-10: a difference whose
+    // leading bit lies ten places below that of the larger operand.
+    job = new_job(1, 1'b0);
+    for (int k = 0; k < 16; k++) begin
+      for (int c = 0; c < 16; c++) begin
+        logic [255:0] act_block;
+        logic [255:0] grad_block;
+        act_block  = '0;
+        grad_block = '0;
+        if (c < 8 && k < 4) begin
+          act_block = stimulus::lane0_block(job.signs[0], 122 + 6 * k + c, 'h28);
+        end else if (c < 8 && k == 4) begin
+          act_block = stimulus::lane0_block(job.signs[0], 115 + c, 'h40);
+        end else if (c >= 8 && (k == 5 || k == 7)) begin
+          act_block = stimulus::lane0_block(job.signs[0], 138 - c, 'h40);
+        end else if (c >= 8 && k == 6) begin
+          act_block = stimulus::lane0_block(job.signs[0], 128 - c, 'h40);
+        end
+        if (k < 8) begin
+          grad_block = stimulus::lane0_block(job.signs[0] ^ (c % 2 == 1) ^ (k == 7), 127, 'h40);
+        end
+        job.act.push_back(act_block);
+        job.grad.push_back(grad_block);
+      end
+    end
+    run_single(job, '0, "cancellation and rounding carry");
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        logic [31:0] intended;
+        intended = (j < 8) ? {i % 2 == 1, 8'(141 + j), 23'h00_0000}
+                           : {i % 2 == 1, 8'(129 - j), 23'h10_0000};
+        if (job.dw[i][j] !== intended) begin
+          fail($sformatf("cancellation data gives dW[%0d][%0d] = %h in the model, intended %h",
+                         i, j, job.dw[i][j], intended));
+        end
+      end
+    end
+
     // Framing: an early TLAST on activations, none at the end of the gradient pass
     job = new_job(1, 1'b0);
     stimulus::fill(job);
@@ -1137,7 +1197,7 @@ module wgu_tb;
     check_irq_pin(1'b1, "ACT_FRAMING enabled");
     clear_irq();
     check_irq_pin(1'b0, "every bit cleared");
-    check_register(REG_JOBS_DONE, 32'd5, "JOBS_DONE after the limit jobs");
+    check_register(REG_JOBS_DONE, 32'd6, "JOBS_DONE after the limit jobs");
     check_idle("STATUS after the limit jobs");
   endtask
 
@@ -1431,20 +1491,62 @@ module wgu_tb;
   // Test: configuration reset
   // ==========================================================================
 
+  // Byte enables as the Interface Specification defines them (Section 4.1)
+  function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value,
+                                              input logic [3:0] strobe);
+    logic [31:0] merged;
+    for (int b = 0; b < 4; b++) begin
+      merged[8*b +: 8] = strobe[b] ? new_value[8*b +: 8] : old_value[8*b +: 8];
+    end
+    return merged;
+  endfunction
+
+  // Every staged register is written whole and then in part, so that each
+  // byte of PASSES, SIGNS and the seeds is once kept against new data.
   task automatic fill_registers(input logic [31:0] pattern);
+    logic [31:0] seed_value [8];
+    logic [3:0]  strobe;
+
     axil_write(REG_PASSES, 32'h0000_FFFF);
     axil_write(REG_PASSES, 32'h0000_0000, 4'b0010);
+    axil_write(REG_PASSES, 32'h0000_3C5A, 4'b0001);
+    axil_write(REG_PASSES, 32'hFFFF_FFFF, 4'b1100);
     axil_write(REG_SIGNS, pattern);
+    axil_write(REG_SIGNS, ~pattern, 4'b0001);
+    axil_write(REG_SIGNS, 32'hFFFF_FFFF, 4'b1100);
     axil_write(REG_JOB_FLAGS, 32'h1);
     axil_write(REG_IRQ_ENABLE, IRQ_ALL);
     axil_write(REG_ACT_STREAM, 32'h0000_0005);
     axil_write(REG_GRAD_STREAM, 32'h0000_00A0);
     axil_write(12'h034, 32'hFFFF_FFFF);
+    // A kept byte is read back before the other half of the bytes is written
     for (int k = 0; k < 8; k++) begin
-      axil_write(REG_SEED0 + 12'(4 * k), pattern ^ 32'(k * 32'h0101_0101));
+      seed_value[k] = pattern ^ 32'(k * 32'h0101_0101);
+      axil_write(REG_SEED0 + 12'(4 * k), seed_value[k]);
+      strobe        = (k % 2 == 0) ? 4'b0101 : 4'b1010;
+      axil_write(REG_SEED0 + 12'(4 * k), ~seed_value[k], strobe);
+      seed_value[k] = merge_bytes(seed_value[k], ~seed_value[k], strobe);
     end
-    check_register(REG_PASSES, 32'h0000_00FF, "PASSES after a byte-enabled write");
-    check_register(REG_SIGNS, {16'h0, pattern[15:0]}, "SIGNS written");
+    for (int k = 0; k < 8; k++) begin
+      check_register(REG_SEED0 + 12'(4 * k), seed_value[k], "SEED after a write to two of its bytes");
+    end
+    for (int k = 0; k < 8; k++) begin
+      strobe        = (k % 2 == 0) ? 4'b1010 : 4'b0101;
+      axil_write(REG_SEED0 + 12'(4 * k), seed_value[k] ^ 32'h3C3C_3C3C, strobe);
+      seed_value[k] = merge_bytes(seed_value[k], seed_value[k] ^ 32'h3C3C_3C3C, strobe);
+    end
+
+    // Offsets that differ from a seed word in one of address bits 7 to 11
+    // hold no register and ignore writes (Interface Specification, Sections
+    // 4.1 and 4.2)
+    for (int b = 7; b < 12; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        axil_write((REG_SEED0 + 12'(4 * k)) | (12'h001 << b), ~seed_value[k]);
+      end
+    end
+
+    check_register(REG_PASSES, 32'h0000_005A, "PASSES after byte-enabled writes");
+    check_register(REG_SIGNS, {16'h0, pattern[15:8], ~pattern[7:0]}, "SIGNS after byte-enabled writes");
     check_register(REG_JOB_FLAGS, 32'h1, "JOB_FLAGS written");
     check_register(REG_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE written");
     check_register(REG_ACT_STREAM, 32'h8000_0005, "ACT_STREAM written");
@@ -1452,7 +1554,10 @@ module wgu_tb;
     check_register(12'h034, 32'h0, "unmapped offset written");
     check_register(REG_CONTROL, 32'h0, "CONTROL read");
     for (int k = 0; k < 8; k++) begin
-      check_register(REG_SEED0 + 12'(4 * k), pattern ^ 32'(k * 32'h0101_0101), "SEED written");
+      check_register(REG_SEED0 + 12'(4 * k), seed_value[k], "SEED after byte-enabled writes and writes to other offsets");
+    end
+    for (int b = 7; b < 12; b++) begin
+      check_register((REG_SEED0 + 12'(4 * (b - 7))) | (12'h001 << b), 32'h0, "offset beside a seed word");
     end
   endtask
 
