@@ -292,9 +292,25 @@ if {$channel_max ne ""} {
             miss [format "channel of %.2f um between %s and %s" [lindex $nearest 0] [$inst getName] [lindex $nearest 1]]
         }
     }
-    set band [target CHECK_BAND]
-    if {$band ne ""} {
-        lassign $band bx0 by0 bx1 by1
+    # The band is the box around the macros of CHECK_BAND_MACROS, found in
+    # the database.
+    set band_pattern [target CHECK_BAND_MACROS]
+    if {$band_pattern ne ""} {
+        set band {}
+        foreach inst $macros {
+            if {![string match $band_pattern [$inst getName]]} continue
+            set box [$inst getBBox]
+            if {![llength $band]} {
+                set band [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+            } else {
+                lassign $band bx0 by0 bx1 by1
+                set band [list [expr {min($bx0, [um [$box xMin]])}] [expr {min($by0, [um [$box yMin]])}] \
+                               [expr {max($bx1, [um [$box xMax]])}] [expr {max($by1, [um [$box yMax]])}]]
+            }
+        }
+        if {![llength $band]} { miss "no macro matches the band's pattern $band_pattern" }
+        lassign [concat $band {0 0 0 0}] bx0 by0 bx1 by1
+        note [format "band %.3f %.3f %.3f %.3f" $bx0 $by0 $bx1 $by1]
         foreach inst $channel_macros {
             set box [$inst getBBox]
             if {[um [$box xMax]] <= $bx0 || [um [$box xMin]] >= $bx1} continue

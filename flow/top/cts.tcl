@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/regions.tcl
 
 read_corners
 read_db $results/3_place.odb
@@ -55,6 +56,7 @@ while {[set lag [expr {[mean_arrival clk] - [mean_arrival cfg_clk]}]] > $cfg_bal
   estimate_parasitics -placement
 }
 puts [format "cfg_clk: %d delay buffers, %.1f ps from clk" $cfg_delays $lag]
+join_region_groups
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival, which exists
@@ -80,10 +82,12 @@ repair_design -max_wire_length $repair_max_wire
 hook repair_price
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+join_region_groups
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+join_region_groups
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

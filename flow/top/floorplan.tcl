@@ -274,14 +274,16 @@ global_connect
 set band_top  [expr {$band_y + $ram_h}]
 set west_end  [expr {[[[dict get $ram_of act_0_low] getBBox] xMin] - [to_dbu $macro_halo_x]}]
 set east_x    [expr {$die_w - [to_dbu $east_strip]}]
-# The stream and collector regions reach into the channels above and below
-# the band, where no tile stands, so that their clock leaf buffers find
-# room beside their registers.
-set channel_low  [expr {$south_y + $tile_h}]
+# The stream and collector regions stand beside the band, at its height.
+# Run 125 let them reach into the channels above and below the band, which
+# packed logic into the mouth of the north channel next to tile 0, where
+# the write buses turn east: detailed routing left 91 markers there, and
+# in the next run global routing overflowed at the same place. Buffers
+# that serve a region join its group instead (regions.tcl).
 set region_boxes [dict create \
-  streams   [list $core_x0 $channel_low $west_end $north_y] \
-  collector [list $east_x  $channel_low $core_x1  $north_y] \
-  config    [list $east_x  $north_y $core_x1 $core_y1]]
+  streams   [list [list $core_x0 $band_y $west_end $band_top]] \
+  collector [list [list $east_x  $band_y $core_x1  $band_top]] \
+  config    [list [list $east_x  $north_y $core_x1 $core_y1]]]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -293,7 +295,7 @@ proc driver_of {net} {
 dict for {name patterns} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[dict get $region_boxes $name]
+  foreach box [dict get $region_boxes $name] { odb::dbBox_create $region {*}$box }
   set group [odb::dbGroup_create $region $name]
   set registers 0
   foreach inst [$block getInsts] {
@@ -327,7 +329,7 @@ dict for {name patterns} $regions {
     }
   }
   puts [format "region %-10s %5d registers and %5d gates in %s" $name $registers $gates \
-    [lmap value [dict get $region_boxes $name] { to_um $value }]]
+    [lmap box [dict get $region_boxes $name] { lmap value $box { to_um $value } }]]
 }
 
 report_design_area

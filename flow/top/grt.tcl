@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/regions.tcl
 
 read_corners
 read_db $results/4_cts.odb
@@ -34,6 +35,7 @@ global_route -start_incremental
 hook repair_price
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+join_region_groups
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing

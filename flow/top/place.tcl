@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/regions.tcl
 
 read_libraries
 read_db $results/2_floorplan.odb
@@ -44,6 +45,7 @@ hook failing_paths
 # miss by far (the repair's stock price stops at such paths).
 hook repair_price
 repair_timing -setup -skip_pin_swap
+join_region_groups
 detailed_placement
 estimate_parasitics -placement
 
@@ -51,6 +53,7 @@ estimate_parasitics -placement
 # to 230 um away, which undoes part of it on the long paths, so the legal
 # placement is repaired once more.
 repair_timing -setup -skip_pin_swap
+join_region_groups
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -84,7 +84,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 # Scan chains, timing-driven placement, repair
 # ----------------------------------------------------------------------------
 $(TOP)/stamps/place: $(TOP)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/common/setup.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
+	$(call content_stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/common/setup.tcl flow/common/regions.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	@mkdir -p $(TOP)/logs
@@ -97,7 +97,7 @@ $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb ;
 # ----------------------------------------------------------------------------
 # Clock tree, hold and setup repair
 # ----------------------------------------------------------------------------
-TOP_LATE_SETTINGS := $(TOP_SETTINGS) flow/common/setup.tcl flow/top/summary.tcl \
+TOP_LATE_SETTINGS := $(TOP_SETTINGS) flow/common/setup.tcl flow/common/regions.tcl flow/top/summary.tcl \
                      flow/top/clock_report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 TOP_LATE_VIEWS     = $(TOP_LEF_FILES) $(TOP_LIB_FILES) $(TOP_FAST_LIBS) $(CELL_DONT_USE)
 
@@ -162,7 +162,7 @@ top_check_env     = LEVEL_DIR=flow/top LEVEL_SETTINGS=flow/top/settings.tcl \
                     CHECK_KEEPOUT="274.128 0 304.128 30" \
                     CHECK_MACRO_ORIENTS="u_tile_[0-3]=R0 u_tile_[4-7]=MX *.u_high=R0 *.u_low=MY" \
                     CHECK_CHANNEL_MAX=12 CHECK_CHANNEL_MACROS="u_tile_*" \
-                    CHECK_BAND="0 112.32 304.128 196.32"
+                    CHECK_BAND_MACROS="*_pair_*"
 
 top-check: $(TOP)/3_place.odb
 	$(top_check_env) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log | sed -n '/^  \|^MISS\|^FLOORPLAN/p'
@@ -173,7 +173,8 @@ top-check: $(TOP)/3_place.odb
 $(TOP)/stamps/early: $(TOP)/3_place.odb FORCE
 	$(call content_stamp,$(TOP)/3_place.def constraints/wgu_func.sdc constraints/wgu_shift.sdc signoff/wgu.toml signoff/wgu.limits.toml signoff/wgu_power.toml designs/wgu.json,)
 
-$(TOP)/early.passed: $(TOP)/stamps/early
+# The sign-off reads the tile's view at every corner.
+$(TOP)/early.passed: $(TOP)/stamps/early $(TILE_VIEW_LIB) $(TILE_VIEW_FAST) $(TILE_VIEW_TYP)
 	$(SIGNOFF) run signoff/wgu.toml --early $(TOP)/3_place.def
 	@touch $@
 
@@ -184,7 +185,7 @@ top-early: $(TOP)/early.passed
 # ----------------------------------------------------------------------------
 # The check of the levels reads the tile's own whole run, so the tile is
 # signed off first. Only one whole run may use the machine at a time.
-top-signoff: $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/1_synth.v
+top-signoff: $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/1_synth.v $(TILE_VIEW_LIB) $(TILE_VIEW_FAST) $(TILE_VIEW_TYP)
 	$(SIGNOFF) run signoff/wgu.toml
 
 signoff-top: top-signoff
