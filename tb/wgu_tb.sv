@@ -905,6 +905,7 @@ module wgu_tb;
     align_cfg();
     rst_n     = 1'b1;
     cfg_rst_n = 1'b1;
+    $asserton;
     wait_cycles(2);
     check_register(REG_ID, ID_VALUE, "ID after reset");
     wait_core_visible();
@@ -1733,7 +1734,12 @@ module wgu_tb;
   // Main
   // ==========================================================================
 
+  // The design's assertions judge state that only reset defines. A run from
+  // a random or all-ones start (gate level) holds arbitrary register values
+  // until both resets have acted, so the assertions are switched off from
+  // time 0 until power_on() releases the resets.
   initial begin
+    $assertoff;
     errors                 = 0;
     seed                   = 1;
     jobs_planned           = 0;

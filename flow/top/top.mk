@@ -149,7 +149,7 @@ top-picture: $(TOP)/reports/6_final.png
 
 $(TOP)/reports/6_final.png: $(TOP)/6_final.def flow/common/picture.py
 	LEF_FILES="$(TOP_LEF_FILES)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
-	PICTURE_LAYERS="OUTLINE M7 M9" $(PYTHON) flow/common/picture.py > $(TOP)/logs/picture.log 2>&1
+	PICTURE_LAYERS="OUTLINE M4 M5" $(PYTHON) flow/common/picture.py > $(TOP)/logs/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the specification
