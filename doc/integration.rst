@@ -6,8 +6,8 @@ Eisenach-WGU Integration Notes
 ==================
 
 Eisenach-WGU is handed over as two hardened levels. The tile ``wgu_tile``
-(48.384 x 97.200 um) is hardened once and placed eight times inside the top
-``wgu`` (304.128 x 310.500 um), four copies as R0 in the north row and four
+(46.656 x 93.420 um) is hardened once and placed eight times inside the top
+``wgu`` (304.128 x 304.560 um), four copies as R0 in the north row and four
 as MX in the south row. The chip instantiates only ``wgu``. The tile's views
 are needed at the chip level for the GDS merge and for flat timing, since
 the top's own views treat each tile as a block.
@@ -64,13 +64,15 @@ following table.
 ============  ==================================  ==========================================
 Edge          Place (um)                          Pins
 ============  ==================================  ==========================================
-West          y = 112.32 to 154.32                activation stream
-West          y = 154.32 to 196.32                gradient stream
-East          y = 112.32 to 196.32                result stream
+West          y = 110.16 to 152.16                activation stream
+West          y = 152.16 to 194.16                gradient stream
+East          y = 110.16 to 194.16                result stream
 North         x = 133.06 to 143.42 (tiles 1, 2)   ``rst_n``, ``clk``, ``scan_en``,
                                                   ``cfg_clk``, ``cfg_rst_n``
-North         x = 191.81 to 202.18 (tiles 2, 3)   ``scan_in[0:44]``, ``scan_out[0:44]``
-North         x = 250.56 to 304.13                AXI4-Lite, ``irq``
+North         x = 190.08 to 200.45 (tiles 2, 3)   ``scan_in[0:12]``, ``scan_out[0:12]``
+North         above each tile column              ``scan_in[13:44]``, ``scan_out[13:44]``,
+                                                  the chains of the column's two tiles
+North         x = 247.10 to 304.13                AXI4-Lite, ``irq``
 ============  ==================================  ==========================================
 
 Top pins lie on M4 and M6 on the west and east edges and on M5 and M7 on the
@@ -84,7 +86,7 @@ the tile's own frame, and both the tile flow and the top's floorplan read
 it. Every signal pin lies on the south edge (the edge that faces the feeder
 band in both orientations), on M3 and M5 at a slot pitch of 0.144 um. From
 west to east the groups are scan, activation operand, ``clk`` and ``rst_n``,
-gradient operand, and results. Tile origins step by 58.752 um, a multiple
+gradient operand, and results. Tile origins step by 57.024 um, a multiple
 of 0.576 um, so that the pins of every copy lie on the top's M3, M5 and M7
 tracks. The supply pins are the tile's M6 straps.
 
@@ -169,7 +171,7 @@ A 30 x 30 um area at the south-east corner of the top, x = 274.128 to
 process monitor. It holds no cell, macro, pin, wire or via of the block on
 any layer. The floorplan puts a placement blockage and a routing obstruction
 on every metal and cut layer over it, and the floorplan check fails on an
-instance inside it. The nearest tile (tile 7) ends at x = 250.560 um.
+instance inside it. The nearest tile (tile 7) ends at x = 247.104 um.
 
 7 Scan
 ======

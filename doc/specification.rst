@@ -632,10 +632,11 @@ which gave 12,980 cells and 3,864 flops in 2,062.9 um2, as follows.
 * The height steps by two rows (0.540 um), so that both edges carry the same
   rail, and twice the width rounds up to 180 steps, 97.200 um.
 
-The outline is therefore 48.384 x 97.200 um (4,702.9 um2). The scan swap
-leaves it at 50% utilization (run 001), and placement with its port buffers
-and repair reaches 52% (run 003). The rest is left for the clock tree and
-the repair after it. The final utilization is known only after routing.
+Rounded up, this gave 48.384 x 97.200 um (4,702.9 um2), and the routed
+tile ended at 54.4% (run 005). The width is therefore rounded to the
+nearest step instead: 27 steps and 173 row pairs give an outline of
+46.656 x 93.420 um (4,358.6 um2, height over width 2.002). The routed tile
+of run 006 fills it to 59.1%, within two points of the target.
 
 Every pin lies on the south edge of the tile's own frame, facing the feeder,
 on M3 and M5 tracks at a 0.144 um slot pitch, in the order that the
@@ -651,53 +652,62 @@ tile outline and the macro size (16.72 x 84.0 um) as follows.
 
 * Tile origins step by multiples of 0.576 um in x, so that every copy's pins
   lie on the top's M3, M5 and M7 tracks. A tile plus a 10 um channel,
-  rounded up to that grid, gives a step of 58.752 um and a channel of
+  rounded up to that grid, gives a step of 57.024 um and a channel of
   10.368 um, within the 12 um limit.
 * The band holds, from west to east, a 30 um strip for the stream inputs,
-  two activation pairs, the two pipelines (at least 60 um, activation west of
-  gradient), two gradient pairs and a 30 um east strip for the result
-  collector and output registers. Each pair is a low macro (MY, pins east)
-  and a high macro (R0, pins west) facing a 12 um channel, which holds the
-  write and capture registers and the hold buffers of the macro inputs. A
-  pair is 2 x 16.72 + 12 = 45.44 um wide. Each macro then moves by less
-  than one track, so that its pin column lies on an M5 track.
-* The band sets the width: 30 + 4 x 45.44 + 60 + 30 + 2 = 303.76 um,
-  rounded up to 0.576 um steps, is 304.128 um. The tile rows need only
-  261.824 um (a 5.184 um margin, four tiles at the step of 58.752 um, 2 um
-  and the 30 um strip), so they are centred between the west edge and the
-  collector strip, from x = 25.920 um.
+  two activation pairs, the two pipelines (at least 58.8 um, activation
+  west of gradient), two gradient pairs and a 30 um east strip for the
+  result collector and output registers. Each pair is a low macro (MY, pins
+  east) and a high macro (R0, pins west) facing a 12 um channel, which holds
+  the write and capture registers and the hold buffers of the macro inputs.
+  A pair is 2 x 16.72 + 12 = 45.44 um wide, and the two pairs of an operand
+  stand 0.576 um apart, since backed onto each other their M4 blockages were
+  closer than the router's spacing rule. Each macro then moves by less than
+  one track, so that its pin column lies on an M5 track.
+* The band sets the width: 30 + 2 x 46.016 + 2 x 45.44 + 58.8 + 30 + 2 =
+  303.712 um, rounded up to 0.576 um steps, is 304.128 um. The tile rows
+  need only 254.912 um (a 5.184 um margin, four tiles at the step of
+  57.024 um, 2 um and the 30 um strip), so they are centred between the
+  west edge and the collector strip, from x = 29.376 um.
 * The height is the two tile rows, the band and two channels. The south row
   starts at y = 5.130 um (the first row past a 5 um margin). The band starts
   at the highest multiple of 2.16 um (eight rows, where rows and M4 tracks
   coincide) that keeps the channel above the south row within 12 um,
-  y = 112.320 um, a channel of 9.99 um. It is 84 um high, the macro's
+  y = 110.160 um, a channel of 11.61 um. It is 84 um high, the macro's
   height. The north row starts on the highest row that keeps the channel
-  above the band within 12 um, y = 208.170 um, a channel of 11.85 um. With
-  the same 5.13 um margin at the north edge the die is 310.500 um high.
+  above the band within 12 um, y = 206.010 um, a channel of 11.85 um. With
+  the same 5.13 um margin at the north edge the die is 304.560 um high.
 
-The floorplan is given in the following table, in um, with the origin at the
-south-west corner.
+The die is 304.128 x 304.560 um (92,625.2 um2). The floorplan is given in
+the following table, in um, with the origin at the south-west corner.
 
 =============================  ==============================================
 Region                         Place
 =============================  ==============================================
-Die                            304.128 x 310.500
-North row, tiles 0 to 3, R0    x = 25.920 + 58.752 i, y = 208.170 to 305.370
-South row, tiles 4 to 7, MX    same x, y = 5.130 to 102.330
-Macro band                     y = 112.320 to 196.320
+Die                            304.128 x 304.560
+North row, tiles 0 to 3, R0    x = 29.376 + 57.024 i, y = 206.010 to 299.430
+South row, tiles 4 to 7, MX    same x, y = 5.130 to 98.550
+Macro band                     y = 110.160 to 194.160
 Stream inputs                  west strip of the band, x = 0.540 to 29.536
-Activation pairs               x = 30.528 to 121.408
-Pipelines                      x = 121.408 to 181.248
-Gradient pairs                 x = 181.248 to 272.128
+Activation pairs               x = 30.536 to 121.984
+Pipelines                      x = 121.984 to 180.680
+Gradient pairs                 x = 180.680 to 272.128
 Result collector               east strip of the band, x = 274.128 to 303.588
 Configuration registers        north-east, x = 274.128 to 303.588, north of
                                the band
 Keep-out                       x = 274.128 to 304.128, y = 0 to 30
 =============================  ==============================================
 
+The stream, collector and configuration registers are held in their strips
+by placement regions at the band's height. Buffers that serve only a
+region's cells (leaf clock buffers, port buffers, hold buffers) join the
+region before each legalization. A region that reached into the channels
+above and below the band crowded the mouth of the north channel next to
+tile 0 and did not route (runs 125 and 126).
+
 The keep-out at the south-east corner is 30 x 30 um and holds no cell, macro,
-pin, wire or via on any layer. It lies 23.6 um clear of tile 7, whose east
-edge is at 250.560 um, and 82 um below the band. The top routes signals on
+pin, wire or via on any layer. It lies 27.0 um clear of tile 7, whose east
+edge is at 247.104 um, and 80.16 um below the band. The top routes signals on
 M1 to M7 (M7 also over the tiles), and M8 and M9 carry power only.
 
 The top's pins are placed by edge, as listed in the following table.
@@ -706,13 +716,29 @@ The top's pins are placed by edge, as listed in the following table.
 Edge          Pins
 ============  ===========================================================
 West          activation stream (south half of the band), gradient stream
-              (north half), y = 112.32 to 196.32
+              (north half), y = 110.16 to 194.16
 East          result stream, at the band
 North         ``rst_n``, ``clk``, ``scan_en``, ``cfg_clk`` and ``cfg_rst_n``
-              in the channel between tiles 1 and 2, ``scan_in`` and
-              ``scan_out`` between tiles 2 and 3, AXI4-Lite and ``irq``
-              east of tile 3 (x = 250.56 to 304.13)
+              in the channel between tiles 1 and 2, the top's own
+              ``scan_in`` and ``scan_out`` (chains 0 to 12) between tiles 2
+              and 3, each tile's chains above its column, AXI4-Lite and
+              ``irq`` east of tile 3 (x = 247.10 to 304.13)
 ============  ===========================================================
+
+11.3 RTL Freeze
+---------------
+
+The RTL is frozen at commit 9443ffe, the last commit that changed ``rtl/``,
+with the outlines in the following table. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, and is recorded
+with it.
+
+=============  ==========================  ============  =================
+Level          Outline (um)                Area (um2)    Commit
+=============  ==========================  ============  =================
+``wgu_tile``   46.656 x 93.420             4,358.6       fc6f907 (run 006)
+``wgu``        304.128 x 304.560           92,625.2      eb0d5ae (run 127)
+=============  ==========================  ============  =================
 
 12 Sizes and Budgets
 ====================
