@@ -13,7 +13,7 @@ import klayout.db as db
 technology = db.Technology()
 technology.load(os.environ["LAYER_TECH"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = os.environ["LEF_FILES"].split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in os.environ["LEF_FILES"].split()]
 options.lefdef_config.macro_resolution_mode = 2
 
 layout = db.Layout()

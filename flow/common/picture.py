@@ -10,7 +10,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = os.environ["LEF_FILES"].split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in os.environ["LEF_FILES"].split()]
 options.lefdef_config.produce_cell_outlines = True
 
 view = lay.LayoutView()
