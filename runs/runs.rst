@@ -33,6 +33,13 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2, 
 113  top    placement  +28.5     0         +23.7      --        --   58,220, 62%       64,055
 114  top    placement  +18.9     0         +23.3      --        --   58,378, 62%       65,156
 116  top    placement  +0.3      0         +24.7      0         --   58,095, 62%       63,653
+117  top    tree       -230      --        --         --        --   --                76,810
+118  top    tree       -59       --        --         --        --   --                67,453
+119  top    tree       -53       --        --         --        --   --                64,541
+124  top    sign-off   +0.3      --        +6.5       --        --   --                --
+125  top    eco        -191.8    --        -19.8      --        91   --                66,671
+126  top    global rt  --        --        --         GRT-0232  --   55,173, 60%       62,102
+127  top    final      +13.1     0         +6.9       0         0    55,895, 61%       68,578
 ===  =====  =========  ========  ========  =========  ========  ===  ================  ======
 
 A dash marks a figure that the run did not produce. Hold at SS on ideal
@@ -41,6 +48,12 @@ at the FF corner. From run 004 on, the tile's rows give timing after the
 clock tree with propagated clocks and hold at FF: run 004 on estimated wires,
 and runs 005 and 006 as the sign-off timed them on extracted wires. DRC
 counts the router's checker and the sign-off's deck on the final database.
+The top's rows from run 117 on give timing after the clock tree (runs 117
+to 119, setup after repair, on estimated wires) and after the routed repair
+on extracted wires (runs 124, 125 and 127), hold at FF. Run 125's figures
+are on estimated wires, since extraction refused its shorts. Run 126 stopped
+at global route (GRT-0232, congestion too high); its area and cells are
+those of its placement.
 
 Records
 =======
@@ -60,3 +73,5 @@ The routed tile of run 006 is shown below (M2 to M6 and the cell outlines;
 - `102 <102-top-congestion.rst>`_: top level, congestion at the stream region (runs 102 to 104).
 - `103 <103-top-repair.rst>`_: top level, long wires and repair rounds (runs 105 to 110).
 - `104 <104-top-grid-and-drop.rst>`_: top level, power grid density and static drop (runs 111 to 116).
+- `105 <105-top-clock-tree.rst>`_: top level, clock tree and tile balancing (runs 117 to 119).
+- `106 <106-top-routed.rst>`_: top level routed to GDS, regions and their buffers, whole sign-off (runs 124 to 127).
