@@ -270,13 +270,12 @@ endif
 # Sign-off of every level
 # ============================================================================
 # The tile is signed off first, since the top's check of its levels needs the
-# tile's passing run on the same GDS and RTL. The tile's own drop estimate
-# stands in while the sign-off has no workload activity.
+# tile's passing run on the same GDS and RTL; then the top, and then the own
+# checks, which read both runs' netlists, parasitics and static drop.
 .PHONY: signoff
-signoff: tile-signoff tile-ir
-ifneq ($(shell grep -s '^signoff-top:' flow/top/top.mk),)
+signoff: tile-signoff
 	$(MAKE) signoff-top
-endif
+	$(MAKE) checks
 
 # ============================================================================
 # Own checks of the specification's targets
