@@ -157,11 +157,10 @@ again from the chip's bumps.
 
 The static drop limit of 3% per rail is shared between the levels: 0.5%
 inside the tile, fed over its own M6 straps, and 2.5% at the top. Each
-buffer macro counts as 3 mW, 24 mW for the eight. The drop has not yet been
-computed by sign-off. The estimates so far are 0.65% (VDD) and 0.67% (VSS)
-inside the tile (run 003, before the clock tree) and 2.7% and 2.3% at the top
-(run 116, with an assumed activity), and they rest on the macro's
-typical-only view.
+buffer macro counts as 3 mW, 24 mW for the eight. The sign-off gives a
+worst drop of 1.08 mV (VDD) and 1.04 mV (VSS) inside the tile (run 006) and
+1.19% at the top (run 127), and the two summed at the tile pins reach
+2.67 mV (0.38%). The top's figures rest on the macro's typical-only view.
 
 6 Keep-Out
 ==========
@@ -184,13 +183,13 @@ following table with the lengths of the latest stitching.
 =========  =======  ============  =========  =====================================
 Chains     Clock    Flops each    Flops      Source
 =========  =======  ============  =========  =====================================
-0 to 11    clk      807           9,684      top placement at commit 93768f5
-12         cfg_clk  358           358        top placement at commit 93768f5
-13 to 44   clk      966           30,912     tile placement, run 003
+0 to 11    clk      807           9,684      top placement, run 127
+12         cfg_clk  358           358        top placement, run 127
+13 to 44   clk      963 to 964    30,832     tile placement, run 006
 =========  =======  ============  =========  =====================================
 
-Chain 13 + 4t + c is chain c of tile t. The longest chain has 966 flops, so
-one load takes 966 shift cycles (9.66 us at 100 MHz). The buffer macros are
+Chain 13 + 4t + c is chain c of tile t. The longest chain has 964 flops, so
+one load takes 964 shift cycles (9.64 us at 100 MHz). The buffer macros are
 not on any chain.
 
 8 Port Timing

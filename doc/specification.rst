@@ -573,7 +573,7 @@ and ``scan_out[13+4t +: 4]`` straight to ``u_tile_t`` and ties
 The top's own 10,042 flops (9,684 on ``clk``, 358 on ``cfg_clk``) need at
 least ten chains of 1,000 on ``clk``. Twelve are used, which the placement of
 the thirteen-chain flow (commit 93768f5) stitched at 807 flops each. Each
-tile stitches its 3,864 flops into four chains of 966 (run 003). Shift runs at
+tile stitches its 3,854 flops into four chains of 963 and 964 (run 006). Shift runs at
 100 MHz on both clocks.
 
 10 Power
@@ -593,22 +593,21 @@ with its channel (45.44 x 84 um) draws 6 mW, about 1.6 W/mm2. A summation
 script adds the tile's worst drop to the top's drop at the tile's pins and
 checks the 3%.
 
-The static drop has not yet been computed by sign-off at either level. The
-estimates made so far are listed in the following table. They rest on
-assumed activity, estimated wires, ideal clocks and the macro's typical-only
-view.
+The sign-off's static drop at TT, with the activity of the bench's
+workload, is listed in the following table.
 
-========================  ==========  ==========  ===============================
-Figure                    VDD         VSS         Source
-========================  ==========  ==========  ===============================
-Tile, worst drop          0.65%       0.67%       run 003, TT, 0.1 toggles a cycle
-Top, worst drop           2.7%        2.3%        run 116, 0.2 input activity
-Top, at the tile pins     0.6%        0.9%        run 116
-========================  ==========  ==========  ===============================
+=================================  ===========================  ===================
+Figure                             Drop                         Source
+=================================  ===========================  ===================
+Tile, worst drop                   1.08 mV VDD, 1.04 mV VSS     run 006, sign-off
+Top, worst drop of either rail     8.33 mV (1.19%)              run 127, sign-off
+Top, worst at a tile's pins        1.41 mV VDD, 1.62 mV VSS     run 127, sign-off
+Summed at a tile's pins            2.67 mV (0.38%)              ``make checks``
+=================================  ===========================  ===================
 
-The tile's estimate exceeds its 0.5% at four gradient-register clock gates,
-which drive their 80 flops directly until the clock tree is built. Both
-estimates are to be replaced by the sign-off figures.
+Both levels are within their shares, and the sum is 0.38% of 0.7 V against
+the 3% limit. The buffer macros' power comes from their typical-only view,
+so the top's figures are estimates.
 
 11 Floorplan
 ============
@@ -750,23 +749,24 @@ those of the latest placement of each level.
 =============================  =====================  ================================
 Figure                         Estimate               Measured
 =============================  =====================  ================================
-wgu_tile, synthesis            24,000 cells,          12,980 cells, 3,864 flops,
-                               about 3,000 flops      2,062.9 um2 (run 001)
-wgu_tile, placement                                   13,631 cells, 52%, SLVT 5.1%
-                                                      (run 003)
-wgu own, synthesis             18,000 cells (25,000   40,732 cells, 9,987 flops,
-                               to 30,000 from the     SLVT 4.1% (run 116); 10,042
-                               stage widths), about   flops after the reset and status
-                               5,500 flops            registers were added (93768f5)
-wgu own, placement                                    63,653 cells, 62% of the die
+wgu_tile, synthesis            24,000 cells,          12,890 cells, 3,854 flops
+                               about 3,000 flops      (run 006)
+wgu_tile, routed                                      14,848 cells, 59.1%, SLVT 5.1%
+                                                      (run 006)
+wgu own, synthesis             18,000 cells (25,000   40,799 cells, 10,042 flops
+                               to 30,000 from the     (run 127)
+                               stage widths), about
+                               5,500 flops
+wgu own, routed                                       68,578 cells, 60.8% of the core
                                                       with tiles and macros, SLVT
-                                                      6.0% (run 116)
+                                                      12.3% (run 127)
 =============================  =====================  ================================
 
 The tile came out at about half of the estimated cells and a third more
 flops. The top's own logic is more than twice the requirement's estimate.
-Its synthesis holds some 10,000 flops, and placement adds some 23,000 cells
-of port buffers and timing repair (run 116).
+Its synthesis holds some 10,000 flops, and placement, the clock tree and
+repair add some 28,000 cells of port, repair, clock and hold buffers
+(run 127).
 
 Timing is closed at SS, 0.63 V, 100 C with 5% OCV, 28 ps setup and 10 ps hold
 uncertainty, and hold is also met at FF. The buffer macro has a typical view

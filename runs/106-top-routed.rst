@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 106: top level routed to GDS, regions and their buffers
-=====================================================
+=======================================================
 
 Runs 124 to 127 took the top from its clock tree through global and
 detailed routing, the repair on extracted wires, the final views and the
@@ -88,3 +88,28 @@ at SS, the registers' arrivals from 393.1 to 443.3 ps (mean 415.6), the
 1,529 registers on port paths from 393.1 to 444.8 ps, the buffer macros
 from 402.4 to 411.4 ps and the tiles, pin arrival plus the view's
 insertion delay, from 374.0 to 405.4 ps.
+
+Sign-off
+========
+
+The whole run of the top on run 127's layout (``signoff run
+signoff/wgu.toml --record``, after the tile's passing run) ended in
+SIGNOFF PASS with 29 checks passed. Its lines without notes are in
+``signoff_wgu.txt``; a few of them::
+
+    PASS  drc          3 of 3 items passed, 1375 s
+    PASS  slack        36 of 36 items passed, 1320 s
+    PASS  clocks       16 of 16 items passed, 1874 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS wgu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup slack +11.1 ps at SS, hold slack +7.1 ps at FF, clock
+skew 51.6 ps and port register skew 28.1 ps (run 124 had 53.2 ps against
+47.05 ps), static drop 1.19%, 154.7 mW, 68,578 cells and 838,088 um of
+wire. The project's own checks then passed on the sign-off's netlists and
+parasitics: flat timing across the tile pins +54.8 ps (setup, SS) and
++27.5 ps (hold, FF), summed static drop 0.38%.
+
+The run's record was taken on databases that ``make`` had rebuilt once
+from the floorplan while an earlier start of the same run was reading them;
+that start was stopped and the run begun again on the rebuilt files.

@@ -69,9 +69,15 @@ The routed tile of run 006 is shown below (M2 to M6 and the cell outlines;
 ``make tile-picture`` draws it from the final DEF).
 
 .. image:: wgu_tile.png
+
 - `101 <101-top-regions.rst>`_: top level, first placements and regions (runs 101 and 102).
 - `102 <102-top-congestion.rst>`_: top level, congestion at the stream region (runs 102 to 104).
 - `103 <103-top-repair.rst>`_: top level, long wires and repair rounds (runs 105 to 110).
 - `104 <104-top-grid-and-drop.rst>`_: top level, power grid density and static drop (runs 111 to 116).
 - `105 <105-top-clock-tree.rst>`_: top level, clock tree and tile balancing (runs 117 to 119).
 - `106 <106-top-routed.rst>`_: top level routed to GDS, regions and their buffers, whole sign-off (runs 124 to 127).
+
+The routed top of run 127 is shown below (M4, M5 and the cell outlines;
+``make top-picture`` draws it from the final DEF).
+
+.. image:: wgu.png
