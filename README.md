@@ -21,7 +21,7 @@ checks pass.
 Both levels now pass the installed command's whole run: the tile gives
 SIGNOFF PASS (27 checks) on commit cd5a375 and the top SIGNOFF PASS
 (29 checks, including the check that the tile passed on the same GDS and
-RTL) on commit bcc2551. Excerpts of both reports are in
+RTL) on commit 1936971. Excerpts of both reports are in
 `runs/signoff_wgu_tile.txt` and `runs/signoff_wgu.txt`, and the top's figures
 are recorded in `runs/signoff.csv`. The project's own checks (`make checks`)
 all pass on the same databases and sign-off outputs.
@@ -37,9 +37,12 @@ Open:
   limits (48,000 tile, 36,000 top) are twice the requirements' planned
   sizes (24,000 and 18,000). The design is within both. The top's own logic
   synthesizes to 40,799 cells against the planned 18,000.
-- `tb/pending` lists eight surviving mutants. Seven change only values
-  that no port shows. Mutant 106 (lane 0's gradient LFSR without reset) is
-  not explained, so the bench is weak at the LFSRs' reset state.
+- `signoff/pending` also lists the eight surviving mutants under the
+  project's own keys (`mutant_tile_*`, `mutant_top_*`), each with the
+  reason that no allowed stimulus shows it: reset values of data held behind
+  a valid flag, clock-gate enables during reset, loads that are overwritten
+  before use, and a flag whose reset differs only under a reset of one edge,
+  which the specification forbids.
 - No `make signoff` from a clean checkout has been run end to end in one
   go. The two whole runs above were made on databases that `make` built
   stage by stage in one checkout.
@@ -56,15 +59,15 @@ on its typical-only view and are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 006, cd5a375 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 127, bcc2551 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 127, 1936971 |
 | Clock, tile | 941 ps at SS | setup +38.8 ps at SS, hold +5.7 ps at FF | run 006, cd5a375 |
-| Clock, top | 941 ps at SS | setup +11.1 ps at SS, hold +7.1 ps at FF | run 127, bcc2551 |
+| Clock, top | 941 ps at SS | setup +11.1 ps at SS, hold +7.1 ps at FF | run 127, 1936971 |
 | Flat timing across the tile pins | met | setup +54.8 ps at SS, hold +27.5 ps at FF (both modes) | runs 006 and 127, `make checks` |
-| Clock skew, top | within the sign-off limits | 51.6 ps, port registers 28.1 ps, slew 46.9 ps | run 127, bcc2551 |
+| Clock skew, top | within the sign-off limits | 51.6 ps, port registers 28.1 ps, slew 46.9 ps | run 127, 1936971 |
 | Buffer read to tile register | at most 14 cycles | 12 cycles | run 127, `make checks` |
-| Bench throughput | 256 per cycle | 256 multiply-accumulates per cycle | bcc2551 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | cd5a375, bcc2551 |
-| Mutants | survivors answered | tile 93.3%, top 100% (control 90% and 80%), survivors in `tb/pending` | cd5a375, bcc2551 |
+| Bench throughput | 256 per cycle | 256 multiply-accumulates per cycle | 1936971 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | cd5a375, 1936971 |
+| Mutants | survivors answered | tile 93.3%, top 100% (control 90% and 80%), survivors in `signoff/pending` | cd5a375, 1936971 |
 | Tile utilization | 58% after routing | 59.1% | run 006 |
 | SLVT share | at most 35% per level | tile 5.1%, top 12.3% | runs 006 and 127 |
 | Static drop | at most 3% per rail, levels summed | tile 0.15%, top 1.19%, summed at the tile pins 0.38% | runs 006 and 127, `make checks` |
@@ -105,5 +108,5 @@ the ASAP7 platform files of the installed OpenROAD flow.
 `build/` may be a link to a folder elsewhere; every stage is redone when the
 content of its inputs changes. The documents are in `doc/`: the
 specification, the interface specification, the design review and the
-integration notes. Run records are in `runs/`, open sign-off items in
-`signoff/pending` and the bench's in `tb/pending`.
+integration notes. Run records are in `runs/`, open items, the bench's
+included, in `signoff/pending`.
