@@ -11,6 +11,9 @@ CHECK_TILES       := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_til
 CHECK_VERDICT      = checks/verdict.sh
 comma             := ,
 space             := $(subst ,, )
+# The kit's macro model ORs a write into the old word. The checks that use
+# it read no macro data: no chain passes a macro, and the reset check looks
+# only for unknown outputs.
 RAM_MODEL         := $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 SIGNOFF_OUT       := build/signoff
 
