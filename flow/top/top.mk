@@ -104,7 +104,7 @@ TOP_LATE_VIEWS     = $(TOP_LEF_FILES) $(TOP_LIB_FILES) $(TOP_FAST_LIBS) $(CELL_D
 # $(call top_stage,STAGE,SOURCE,SCRIPT) gives the stamp and the rule of a
 # stage that reads the database SOURCE and writes STAGE.odb.
 define top_stage
-$(TOP)/stamps/$(1): $(TOP)/$(2).odb FORCE
+$(TOP)/stamps/$(1): $(TOP)/$(2).odb $$(TILE_VIEW_LIB) $$(TILE_VIEW_FAST) $$(TILE_VIEW_TYP) FORCE
 	$$(call content_stamp,$(TOP)/$(2).odb $$(TOP_SDC) $$(TOP_LATE_SETTINGS) flow/top/$(3) $$(TILE_VIEW_LIB) $$(TILE_VIEW_FAST),$$(TOP_LATE_VIEWS))
 
 $(TOP)/$(1).odb: $(TOP)/stamps/$(1)
