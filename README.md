@@ -14,40 +14,37 @@ tiles `wgu_tile`.
 
 ## State
 
-The design is not signed off. It is signed off only when the installed
-`signoff` command gives SIGNOFF PASS at both levels and the project's own
-checks pass.
-
-Both levels now pass the installed command's whole run: the tile gives
-SIGNOFF PASS (27 checks) on commit cd5a375 and the top SIGNOFF PASS
-(29 checks, including the check that the tile passed on the same GDS and
-RTL) on commit 1936971. Excerpts of both reports are in
-`runs/signoff_wgu_tile.txt` and `runs/signoff_wgu.txt`, and the top's figures
-are recorded in `runs/signoff.csv`. The project's own checks (`make checks`)
-all pass on the same databases and sign-off outputs.
+The design is signed off at commit 986a217. `make signoff`, run in a fresh
+clone of that commit with an empty build folder, rebuilt both levels to GDS
+in 60 minutes and gave SIGNOFF PASS from the installed `signoff` command at
+both levels (tile 26 checks, top 29 checks, the check of the levels and the
+comparison with `runs/signoff.csv` included), and all nine own checks
+passed (`runs/make_signoff.txt`). The lock comparison had nothing to compare
+in that clone. The runs in this checkout, on which the figures below were
+recorded, compared it and passed: the tile on commit cd5a375 and the top on
+commit 1936971 (`runs/signoff_wgu_tile.txt`, `runs/signoff_wgu.txt`).
 
 Closed: RTL, bench, coverage and mutants in CI; both levels routed to GDS
 with no router or DRC marker; setup and hold in both modes at every corner;
 clocks, port skew, static drop, power, LVS (metal and vias traced to pins,
-as the kit has no device deck) and the levels check.
+as the kit has no device deck), the levels check, flat timing across the
+hierarchy and the summed static drop.
 
-Open:
+Open items, in `signoff/pending`:
 
-- `signoff/pending` keeps one project row, `cells_limit`: the locked cell
-  limits (48,000 tile, 36,000 top) are twice the requirements' planned
-  sizes (24,000 and 18,000). The design is within both. The top's own logic
-  synthesizes to 40,799 cells against the planned 18,000.
-- `signoff/pending` also lists the eight surviving mutants under the
-  project's own keys (`mutant_tile_*`, `mutant_top_*`), each with the
-  reason that no allowed stimulus shows it: reset values of data held behind
-  a valid flag, clock-gate enables during reset, loads that are overwritten
-  before use, and a flag whose reset differs only under a reset of one edge,
-  which the specification forbids.
-- No `make signoff` from a clean checkout has been run end to end in one
-  go. The two whole runs above were made on databases that `make` built
-  stage by stage in one checkout.
-- The buffer macro has a typical-only timing view, so every figure that
-  depends on it is an estimate.
+- `cells_limit`: the locked cell limits (48,000 tile, 36,000 top) are twice
+  the requirements' planned sizes (24,000 and 18,000). The design is within
+  both. The top's own logic synthesizes to 40,799 cells against the planned
+  18,000.
+- The eight surviving mutants, under the project's own keys (`mutant_tile_*`,
+  `mutant_top_*`), each with the reason, found by reading the RTL and the
+  specification, that no allowed stimulus shows it: reset values of data
+  held behind a valid flag, clock-gate enables during reset, loads that are
+  overwritten before use, and a flag whose reset differs only under a reset
+  of one edge, which the specification forbids.
+
+The buffer macro has a typical-only timing view, so every figure that
+depends on it is an estimate.
 
 ## Targets and results
 
@@ -58,8 +55,8 @@ on its typical-only view and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 006, cd5a375 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 127, 1936971 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; again in `make signoff` | run 006, cd5a375 and 986a217 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; again in `make signoff` | run 127, 1936971 and 986a217 |
 | Clock, tile | 941 ps at SS | setup +38.8 ps at SS, hold +5.7 ps at FF | run 006, cd5a375 |
 | Clock, top | 941 ps at SS | setup +11.1 ps at SS, hold +7.1 ps at FF | run 127, 1936971 |
 | Flat timing across the tile pins | met | setup +54.8 ps at SS, hold +27.5 ps at FF (both modes) | runs 006 and 127, `make checks` |
