@@ -283,6 +283,11 @@ signoff: tile-signoff
 -include checks/checks.mk
 
 # ============================================================================
+# Reference model cases and unit benches
+# ============================================================================
+include tests/tests.mk
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # Run with make -k -j3, so that one failure does not hide the others and the
@@ -291,7 +296,7 @@ CI               := build/ci
 CI_CHECKS        := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-tile-signoff ci-top-signoff ci-flow
-ci: ci-tile-signoff ci-top-signoff ci-flow
+ci: ci-tile-signoff ci-top-signoff ci-flow tests
 
 ci-tile-signoff:
 	$(SIGNOFF) run signoff/wgu_tile.toml --only $(CI_CHECKS) --out $(CI)/signoff_wgu_tile

@@ -13,8 +13,8 @@ corrected, and its three cases follow the first review's twelve findings.
 
 The findings are listed in the following table. Runs named +test=... are
 runs of the top testbench, and the unit benches are the testbenches of the
-feeder pipeline, the configuration block and the tile. The model check is the
-reference model's own testbench against the hand-worked cases. The project's
+feeder pipeline, the configuration block and the tile. The model cases run is
+the reference model's own testbench against the hand-worked cases. The project's
 own checks are the scan shift simulation, the four-state reset simulation,
 the feeder latency check, the utilization and SLVT checks, the summed static
 drop and flat timing. Whether a run passes is recorded with the runs and in
@@ -129,13 +129,13 @@ the list of open items, not here.
      - Beats alternate between the rows, and the specification gives the
        order as a table.
      - +test=rows (every field of every beat against the model), model
-       check (result order cases)
+       cases run (result order cases)
    * - R12
      - The plan allowed M/6 to round to a zero scale, which cannot occur,
        because a nonzero block has M of at least 1024.
      - low
      - The case was removed. Only an all-zero block has a zero scale.
-     - +test=limits, model check (all-zero block, M = 1024), feeder unit
+     - +test=limits, model cases run (all-zero block, M = 1024), feeder unit
        bench
    * - Second review, case 1
      - After a core reset, the two operand streams, which run 16 beats

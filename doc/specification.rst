@@ -791,8 +791,10 @@ Tile ports except ``clk``           clk          565 ps (the tile keeps 376 ps)
 
 The reference model checks itself against hand-worked cases before any RTL
 is compared with it. Unit testbenches check the feeder pipelines, the
-configuration block and the tile against the model, and a smoke testbench
-runs two jobs through the top. The self-checking top testbench is written
+configuration block and the tile (with ``COLUMNS`` at 2 and at 1) against
+the model, and a smoke testbench runs two jobs through the top with a
+behavioral model of the buffer macro. These six runs are four-state
+simulations with a fixed seed, and each passes only on its verdict line. The self-checking top testbench is written
 from this specification, apart from the RTL, and tests the tile where it
 stands (``dut.u_tile_0``). Its runs are listed in the following table.
 

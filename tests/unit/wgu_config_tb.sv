@@ -1315,17 +1315,17 @@ module wgu_config_tb;
              checks, writes_accepted, loads_seen, act_arms_seen + grad_arms_seen, clear_collisions, $realtime / 1000.0);
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
-      $display("BENCH FAIL");
+      $display("CONFIG BENCH FAIL");
       $fatal(1, "wgu_config_tb: %0d failures", failures);
     end
-    $display("BENCH PASS");
+    $display("CONFIG BENCH PASS");
     $finish;
   end
 
   // Watchdog
   initial begin
     #(200_000_000);
-    $display("BENCH FAIL");
+    $display("CONFIG BENCH FAIL");
     $fatal(1, "wgu_config_tb: time-out");
   end
 

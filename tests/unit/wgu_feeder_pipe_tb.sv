@@ -612,7 +612,8 @@ module wgu_feeder_pipe_tb;
       errors++;
     end
     if (errors != 0) begin
-      $fatal(1, "FEEDER FAIL");
+      $display("FEEDER FAIL");
+      $fatal(1, "wgu_feeder_pipe_tb: %0d errors", errors);
     end
     $display("FEEDER PASS");
     $finish;

@@ -686,8 +686,10 @@ module wgu_tile_tb #(
     $display("wgu_tile_tb COLUMNS=%0d TILE=%0d SEED=%0d: %0d checks", COLUMNS, TILE, SEED, checks);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors > 0) begin
+      $display("TILE BENCH FAIL");
       $fatal(1, "wgu_tile_tb failed");
     end
+    $display("TILE BENCH PASS");
     $finish;
   end
 

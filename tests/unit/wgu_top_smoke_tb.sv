@@ -466,8 +466,9 @@ module wgu_top_smoke_tb;
     end
 
     if (errors == 0) begin
-      $display("PASS wgu_top_smoke_tb");
+      $display("SMOKE PASS");
     end else begin
+      $display("SMOKE FAIL");
       $fatal(1, "FAIL wgu_top_smoke_tb with %0d errors", errors);
     end
     $finish;

@@ -1,8 +1,8 @@
 // ============================================================================
-// wgu_model_check_tb.sv : reference model against hand-worked cases
+// wgu_model_cases_tb.sv : reference model against hand-worked cases
 // ============================================================================
 
-module wgu_model_check_tb;
+module wgu_model_cases_tb;
 
   import wgu_model_pkg::*;
 
@@ -341,11 +341,11 @@ module wgu_model_check_tb;
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0 && passed > 0) begin
-      $display("MODEL CHECK PASS");
+      $display("MODEL CASES PASS");
       $finish;
     end else begin
-      $display("MODEL CHECK FAIL");
-      $fatal(1, "model check failed");
+      $display("MODEL CASES FAIL");
+      $fatal(1, "reference model cases failed");
     end
   end
 

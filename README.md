@@ -100,7 +100,8 @@ the ASAP7 platform files of the installed OpenROAD flow.
 | `make top` | the top to GDS on the tile's views |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on the tile and the top, then the own checks |
 | `make checks` | the own checks: scan shift, reset with unknowns, feeder latency, utilization, SLVT share, summed static drop, flat timing |
-| `make ci` | the test command, which CI runs through `.ci/run` |
+| `make tests` | the reference model against its hand-worked cases, and the unit benches of the configuration block, the feeder pipelines, the tile (`COLUMNS` 2 and 1) and a two-job smoke run of the top |
+| `make ci` | the test command, which CI runs through `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks at both levels, the flow through placement with its early sign-off, and `make tests` |
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the
 content of its inputs changes. The documents are in `doc/`: the
