@@ -3,7 +3,8 @@
 # ============================================================================
 # One mode at one corner a session, as the sign-off runs them. The tiles are
 # read as their netlists with their own parasitics under each instance, so
-# paths through the tile pins are timed from register to register.
+# paths through the tile pins are timed from register to register. The worst
+# path of the whole design and the worst inside a tile are reported too.
 
 set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
@@ -109,9 +110,67 @@ if {!$::clock_tree_built} {
     puts "note: ideal clocks, no clock tree in these netlists"
 }
 
+# ----------------------------------------------------------------------------
+# Every path, flat: the tiles' inner paths see the clock as the top's tree
+# delivers it, which the tile's own sign-off does not
+# ----------------------------------------------------------------------------
+set inner_slack ""
+set inner_end   ""
+set whole_slack ""
+set whole_end   ""
+foreach end [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {[$end slack] * 1e12}]
+    if {$whole_slack eq "" || $slack < $whole_slack} {
+        set whole_slack $slack
+        set whole_end   [get_full_name [[$end path] pin]]
+    }
+}
+
+# From a tile's register to a register of the same tile
+set tile_clock_pins {}
+set tile_data_pins  {}
+foreach pin [all_registers -clock_pins] {
+    if {[string match u_tile_* [get_full_name $pin]]} { lappend tile_clock_pins $pin }
+}
+foreach pin [all_registers -data_pins] {
+    if {[string match u_tile_* [get_full_name $pin]]} { lappend tile_data_pins $pin }
+}
+set inner_count 0
+if {[llength $tile_clock_pins] && [llength $tile_data_pins]} {
+    set ends [find_timing_paths -path_delay $check -from $tile_clock_pins -to $tile_data_pins \
+        -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end $ends {
+        set name  [get_full_name [[$end path] pin]]
+        set start [get_full_name [[$end startpoint] pin]]
+        if {![regexp {^(u_tile_[0-9]+)/} $name -> tile] || ![string match "$tile/*" $start]} { continue }
+        incr inner_count
+        set slack [expr {[$end slack] * 1e12}]
+        if {$inner_slack eq "" || $slack < $inner_slack} {
+            set inner_slack $slack
+            set inner_end   $name
+        }
+    }
+}
+if {$whole_slack eq ""} {
+    lappend misses "no timed path in the design"
+} else {
+    puts [format "%-6s %-6s %-6s %-14s %8s %12.1f  %s" $mode $corner $check "every path" -- \
+        $whole_slack $whole_end]
+    if {$whole_slack < 0} { lappend misses [format "a path %s %s slack %.1f ps" $corner $check $whole_slack] }
+}
+if {$inner_slack eq ""} {
+    lappend misses "no timed path inside a tile ([llength $tile_data_pins] register inputs found)"
+} else {
+    puts [format "%-6s %-6s %-6s %-14s %8d %12.1f  %s" $mode $corner $check "inside tiles" $inner_count \
+        $inner_slack $inner_end]
+    if {$inner_slack < 0} { lappend misses [format "inside a tile %s %s slack %.1f ps" $corner $check $inner_slack] }
+}
+
 set worst [expr {min($into_slack eq "" ? 0 : $into_slack, $out_slack eq "" ? 0 : $out_slack)}]
-set summary [format "%s %s %s worst slack %.1f ps across the tile pins (%d paths), %s" \
-    $mode $corner $check $worst [expr {$into_count + $out_count}] $::env(FLAT_SOURCE)]
+set summary [format "%s %s %s worst slack %.1f ps across the tile pins (%d paths), %s ps on every path, %s ps inside a tile, %s" \
+    $mode $corner $check $worst [expr {$into_count + $out_count}] \
+    [expr {$whole_slack eq "" ? "--" : [format %.1f $whole_slack]}] \
+    [expr {$inner_slack eq "" ? "--" : [format %.1f $inner_slack]}] $::env(FLAT_SOURCE)]
 foreach text $misses { puts "MISS: $text" }
 if {[llength $misses]} {
     puts "FLAT TIMING FAIL: $summary"
