@@ -24,7 +24,8 @@ in that clone. The runs in this checkout, on which the figures below were
 recorded, compared it and passed: the tile on commit cd5a375 and the top on
 commit 1936971 (`runs/signoff_wgu_tile.txt`, `runs/signoff_wgu.txt`).
 
-Closed: RTL, bench, coverage and mutants in CI; both levels routed to GDS
+Closed: RTL, bench, coverage and mutants in CI, with the reference model's
+hand-worked cases and the unit benches (`make tests`); both levels routed to GDS
 with no router or DRC marker; setup and hold in both modes at every corner;
 clocks, port skew, static drop, power, LVS (metal and vias traced to pins,
 as the kit has no device deck), the levels check, flat timing across the
@@ -60,6 +61,7 @@ on its typical-only view and are estimates.
 | Clock, tile | 941 ps at SS | setup +38.8 ps at SS, hold +5.7 ps at FF | run 006, cd5a375 |
 | Clock, top | 941 ps at SS | setup +11.1 ps at SS, hold +7.1 ps at FF | run 127, 1936971 |
 | Flat timing across the tile pins | met | setup +54.8 ps at SS, hold +27.5 ps at FF (both modes) | runs 006 and 127, `make checks` |
+| Flat timing, every path and inside a tile | met | every path +18.6 ps setup, +3.1 ps hold (an input port under the project's constraints); inside a tile +38.7 ps setup, +7.7 ps hold | runs 006 and 127, `make checks` on 525993d |
 | Clock skew, top | within the sign-off limits | 51.6 ps, port registers 28.1 ps, slew 46.9 ps | run 127, 1936971 |
 | Buffer read to tile register | at most 14 cycles | 12 cycles | run 127, `make checks` |
 | Bench throughput | 256 per cycle | 256 multiply-accumulates per cycle | 1936971 |
