@@ -14,15 +14,16 @@ tiles `wgu_tile`.
 
 ## State
 
-The design is signed off at commit 986a217. `make signoff`, run in a fresh
-clone of that commit with an empty build folder, rebuilt both levels to GDS
-in 60 minutes and gave SIGNOFF PASS from the installed `signoff` command at
-both levels (tile 26 checks, top 29 checks, the check of the levels and the
-comparison with `runs/signoff.csv` included), and all nine own checks
-passed (`runs/make_signoff.txt`). The lock comparison had nothing to compare
-in that clone. The runs in this checkout, on which the figures below were
-recorded, compared it and passed: the tile on commit cd5a375 and the top on
-commit 1936971 (`runs/signoff_wgu_tile.txt`, `runs/signoff_wgu.txt`).
+The design is signed off at commit 336f2df. `make signoff`, run on that
+commit with an empty build folder, rebuilt both levels to GDS in 55 minutes
+and gave SIGNOFF PASS from the installed `signoff` command at both levels
+(tile 27 checks, top 30 checks, the lock comparison, the check of the levels
+and the comparison with `runs/signoff.csv` included), and all nine own
+checks passed (`runs/make_signoff.txt`). Every sign-off figure of that run
+equals the recorded runs' (the tile on commit cd5a375, the top on commit
+1936971; `runs/signoff_wgu_tile.txt`, `runs/signoff_wgu.txt`). The RTL and
+the layout have not changed since commit 986a217, which a fresh clone also
+signed off at both levels.
 
 Closed: RTL, bench, coverage and mutants in CI, with the reference model's
 hand-worked cases and the unit benches (`make tests`); both levels routed to GDS
