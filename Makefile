@@ -280,7 +280,7 @@ signoff: tile-signoff
 # ============================================================================
 # Own checks of the specification's targets
 # ============================================================================
--include checks/checks.mk
+include checks/checks.mk
 
 # ============================================================================
 # Reference model cases and unit benches

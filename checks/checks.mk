@@ -24,14 +24,20 @@ CHECK_TARGETS     := check-scan-tile check-scan-top check-reset-tile check-reset
                      check-feeder-latency check-utilization check-slvt check-ir-sum \
                      check-flat-timing
 
+# $(call run_each,TARGETS,VERDICT,NOUN): makes every target, goes on past a
+# failure, and prints one verdict line for all of them
+define run_each
+	@failed=""; \
+	for target in $(1); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(2) FAIL:$$failed"; exit 1; fi; \
+	echo "$(2) PASS: $(words $(1)) $(3)"
+endef
+
 .PHONY: checks $(CHECK_TARGETS)
 checks:
-	@failed=""; \
-	for check in $(CHECK_TARGETS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "CHECKS PASS: $(words $(CHECK_TARGETS)) checks"
+	$(call run_each,$(CHECK_TARGETS),CHECKS,checks)
 
 # ----------------------------------------------------------------------------
 # Cell models and exported databases

@@ -28,12 +28,7 @@ endef
 
 .PHONY: tests $(TEST_TARGETS)
 tests:
-	@failed=""; \
-	for test in $(TEST_TARGETS); do \
-	    $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "TESTS FAIL:$$failed"; exit 1; fi; \
-	echo "TESTS PASS: $(words $(TEST_TARGETS)) runs"
+	$(call run_each,$(TEST_TARGETS),TESTS,runs)
 
 # The reference model against the hand-worked cases in tests/cases
 test-model:
