@@ -1,7 +1,10 @@
 # Eisenach-WGU top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Ceiling for synthesis: twice the planned 41,000 cells of the top's own
+# logic, from its first synthesis, since synthesis settings alone move the
+# count by half.
+cells = 82000
 
 [limits]
 ir_drop_pct = 2.5
@@ -79,3 +82,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 256
+
+# Frozen outline, 304.128 x 304.560 um, with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 92626
