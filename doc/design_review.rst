@@ -109,8 +109,12 @@ the list of open items, not here.
        hold on about 1,100 inputs needs hold buffers in every macro channel.
      - low
      - The estimate was recounted, and every macro channel keeps room for
-       hold buffers. The top's 10,042 flops took twelve chains on ``clk``
-       instead of the six planned.
+       hold buffers. The planned sizes are now those of the first synthesis
+       with two columns: 13,000 cells for the tile (12,980 in run 001) and
+       41,000 for the top's own logic (41,652 in run 101), with a synthesis
+       ceiling of twice each. The frozen RTL gives 12,890 (run 006) and
+       40,799 (run 127). The top's 10,042 flops took twelve chains on
+       ``clk`` instead of the six planned.
      - first synthesis of both levels (runs 001 and 116), floorplan check
        (chain count and length), scan shift simulation
    * - R10

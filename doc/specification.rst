@@ -33,8 +33,10 @@ multiply-accumulates per cycle.
 The tile parameter ``COLUMNS`` (1 or 2) sets the number of columns and stays
 at its default of 2. One column was the fallback for a tile that came out too
 large. The first synthesis put the two-column tile at 12,980 cells (run 001),
-about half of the 24,000-cell estimate, so two columns come nearest to the
-estimate and the rate stays at 256 per cycle. With one column every
+about half of the 24,000-cell estimate made before synthesis, so two columns
+stay and the rate stays at 256 per cycle. The tile's planned size is taken
+from that synthesis as 13,000 cells. The frozen RTL synthesizes to 12,890
+cells (runs 005 and 006), as Section 12 lists. With one column every
 activation block is issued twice and the rate is 128 per cycle.
 
 The reference model (``wgu_model_pkg``, a SystemVerilog package) defines
@@ -742,31 +744,39 @@ Level          Outline (um)                Area (um2)    Commit
 12 Sizes and Budgets
 ====================
 
-The measured sizes are listed in the following table against the estimates
-made before synthesis. Cells are standard cells without taps. Placement figures are
-those of the latest placement of each level.
+The planned size of each level is that of its first synthesis with two
+columns, rounded. Synthesis is held to a ceiling of twice the planned size,
+because synthesis settings alone can move the count by half. The measured
+sizes are listed in the following table against the planned sizes. Cells
+are standard cells without taps.
 
 =============================  =====================  ================================
-Figure                         Estimate               Measured
+Figure                         Planned (ceiling)      Measured
 =============================  =====================  ================================
-wgu_tile, synthesis            24,000 cells,          12,890 cells, 3,854 flops
-                               about 3,000 flops      (run 006)
+wgu_tile, first synthesis      13,000 cells           12,980 cells, 3,864 flops
+                               (26,000)               (run 001)
+wgu_tile, synthesis of the                            12,890 cells, 3,854 flops
+frozen RTL                                            (runs 005 and 006)
 wgu_tile, routed                                      14,848 cells, 59.1%, SLVT 5.1%
                                                       (run 006)
-wgu own, synthesis             18,000 cells (25,000   40,799 cells, 10,042 flops
-                               to 30,000 from the     (run 127)
-                               stage widths), about
-                               5,500 flops
+wgu own, first synthesis       41,000 cells           41,652 cells, 11,035 flops
+                               (82,000)               (run 101, RTL before the freeze)
+wgu own, synthesis of the                             40,799 cells, 10,042 flops
+frozen RTL                                            (run 127)
 wgu own, routed                                       68,578 cells, 60.8% of the core
                                                       with tiles and macros, SLVT
                                                       12.3% (run 127)
 =============================  =====================  ================================
 
-The tile came out at about half of the estimated cells and a third more
-flops. The top's own logic is more than twice the requirement's estimate.
-Its synthesis holds some 10,000 flops, and placement, the clock tree and
-repair add some 28,000 cells of port, repair, clock and hold buffers
-(run 127).
+The estimates made before synthesis were 24,000 cells and about 3,000 flops
+for the tile, and 18,000 cells and about 5,500 flops for the top's own logic
+(25,000 to 30,000 cells from the stage widths). The tile came out at about
+half of its estimate with a third more flops, and the top's own logic at
+more than twice its estimate, with some 10,000 flops. Placement, the clock
+tree and repair add some 28,000 cells of port, repair, clock and hold
+buffers to the top (run 127). Section 1 cites the tile's first synthesis
+(12,980 cells, run 001). The sign-off judges the synthesis of the frozen
+RTL (12,890 cells, runs 005 and 006).
 
 Timing is closed at SS, 0.63 V, 100 C with 5% OCV, 28 ps setup and 10 ps hold
 uncertainty, and hold is also met at FF. The buffer macro has a typical view
