@@ -228,11 +228,11 @@ $(TILE)/reports/3_place.png: $(TILE)/3_place.def flow/common/picture.py
 	LEF_FILES="$(LEF_FILES)" PICTURE_DEF=$(TILE)/3_place.def PICTURE_PNG=$@ \
 	$(PYTHON) flow/common/picture.py > $(TILE)/logs/picture.log 2>&1
 
-# The routed picture is the one kept in runs/ (wgu_tile.png).
-$(TILE)/reports/6_final.png: $(TILE)/6_final.def flow/common/picture.py
-	LEF_FILES="$(LEF_FILES)" PICTURE_DEF=$(TILE)/6_final.def PICTURE_PNG=$@ \
-	PICTURE_LAYERS="OUTLINE M2 M3 M4 M5 M6" PICTURE_WIDTH=400 \
-	$(PYTHON) flow/common/picture.py > $(TILE)/logs/picture_final.log 2>&1
+# The routed tile is drawn as a floorplan, its cells coloured by unit.
+# runs/wgu_tile.png is the committed copy (make pictures).
+$(TILE)/reports/6_final.png: $(TILE)/6_final.def flow/common/floorplan_picture.py
+	LEF_FILES="$(LEF_FILES)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	$(PYTHON) flow/common/floorplan_picture.py > $(TILE)/logs/picture_final.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Static drop of the tile's grid

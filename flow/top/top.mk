@@ -147,9 +147,16 @@ top-power-sources: $(TOP)/2_floorplan.odb
 # ----------------------------------------------------------------------------
 top-picture: $(TOP)/reports/6_final.png
 
-$(TOP)/reports/6_final.png: $(TOP)/6_final.def flow/common/picture.py
-	LEF_FILES="$(TOP_LEF_FILES)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
-	PICTURE_LAYERS="OUTLINE M4 M5" $(PYTHON) flow/common/picture.py > $(TOP)/logs/picture.log 2>&1
+$(TOP)/reports/6_final.png: $(TOP)/6_final.def flow/common/floorplan_picture.py
+	LEF_FILES="$(TOP_LEF_FILES)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	$(PYTHON) flow/common/floorplan_picture.py > $(TOP)/logs/picture.log 2>&1
+
+# Both floorplan pictures are made in build/ and copied to runs/, whose
+# copies are committed for the README.
+.PHONY: pictures
+pictures: $(TILE)/reports/6_final.png $(TOP)/reports/6_final.png
+	cp $(TILE)/reports/6_final.png runs/wgu_tile.png
+	cp $(TOP)/reports/6_final.png runs/wgu.png
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the specification
