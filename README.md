@@ -8,7 +8,7 @@ multiply-accumulates per cycle. It is hardened in ASAP7 at 1.0625 GHz
 (941 ps) as a feeder top `wgu` with eight buffer macros and eight identical
 tiles `wgu_tile`.
 
-| Top `wgu` (run 127, M4, M5 and cell outlines) | Tile `wgu_tile` (run 006, M2 to M6) |
+| Top `wgu` (run 127): tiles and buffer macros named, cells coloured by unit, regions dashed, keep-out hatched | Tile `wgu_tile` (run 006): columns, accumulators, result shadow and operand registers by colour |
 |---|---|
 | ![Routed top](runs/wgu.png) | ![Routed tile](runs/wgu_tile.png) |
 
