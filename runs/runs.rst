@@ -64,9 +64,11 @@ Records
 - `004 <004-tile-clock-tree-and-grid.rst>`_: tile clock tree and the M5 strap pitch.
 - `005 <005-tile-routed-first-signoff.rst>`_: tile routed to GDS, first whole sign-off.
 - `006 <006-tile-outline-and-signoff.rst>`_: tile outline at 58%, routed sign-off.
+- `007 <007-own-checks-seen-failing.rst>`_: the own checks seen to fail.
+- `008 <008-tile-worst-paths.rst>`_: tile, worst setup and hold paths at sign-off.
 
-The routed tile of run 006 is shown below (M2 to M6 and the cell outlines;
-``make tile-picture`` draws it from the final DEF).
+The routed tile of run 006 is shown below (cells coloured by unit, wires
+left out; ``make pictures`` draws it from the final DEF).
 
 .. image:: wgu_tile.png
 
@@ -76,8 +78,11 @@ The routed tile of run 006 is shown below (M2 to M6 and the cell outlines;
 - `104 <104-top-grid-and-drop.rst>`_: top level, power grid density and static drop (runs 111 to 116).
 - `105 <105-top-clock-tree.rst>`_: top level, clock tree and tile balancing (runs 117 to 119).
 - `106 <106-top-routed.rst>`_: top level routed to GDS, regions and their buffers, whole sign-off (runs 124 to 127).
+- `107 <107-top-worst-paths.rst>`_: top level, worst setup and hold paths at sign-off.
+- `108 <108-top-cell-growth.rst>`_: top level, cells added after synthesis, by kind.
 
-The routed top of run 127 is shown below (M4, M5 and the cell outlines;
-``make top-picture`` draws it from the final DEF).
+The routed top of run 127 is shown below (tiles and buffer macros named,
+cells coloured by unit, regions and keep-out drawn, wires left out;
+``make pictures`` draws it from the final DEF).
 
 .. image:: wgu.png
