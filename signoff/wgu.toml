@@ -60,3 +60,15 @@ reason = "every access is answered OKAY, offsets without a register included (In
 what   = "unread_input"
 names  = ["s_axil_awaddr[1]", "s_axil_awaddr[0]", "s_axil_araddr[1]", "s_axil_araddr[0]"]
 reason = "accesses are word aligned and address bits 1:0 are ignored (Interface Specification, Section 4.1)"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The committed LEF and Liberty views equal the ones that make views builds.
+[[rebuilt]]
+committed = "views/wgu/*.lef"
+built     = "build/wgu/views/*.lef"
+
+[[rebuilt]]
+committed = "views/wgu/*.lib"
+built     = "build/wgu/views/*.lib"

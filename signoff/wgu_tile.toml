@@ -61,3 +61,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The committed LEF and Liberty views equal the ones that make views builds.
+[[rebuilt]]
+committed = "views/wgu_tile/*.lef"
+built     = "build/wgu_tile/views/*.lef"
+
+[[rebuilt]]
+committed = "views/wgu_tile/*.lib"
+built     = "build/wgu_tile/views/*.lib"
