@@ -22,7 +22,7 @@ final_db           = $(shell ls -t $(1)/[3-6]_*.odb 2>/dev/null | head -1)
 
 CHECK_TARGETS     := check-scan-tile check-scan-top check-reset-tile check-reset-top \
                      check-feeder-latency check-utilization check-slvt check-ir-sum \
-                     check-flat-timing
+                     check-flat-timing check-lef
 
 # $(call run_each,TARGETS,VERDICT,NOUN): makes every target, goes on past a
 # failure, and prints one verdict line for all of them
@@ -189,3 +189,33 @@ check-flat-timing: $(FLAT_INPUTS)
 	$(call flat_run,shift,slow,SS,$(SLOW_LIB_FILES)); \
 	$(call flat_run,shift,fast,FF,$(FAST_LIB_FILES)); \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Hand-off LEF views against the routed layouts
+# ----------------------------------------------------------------------------
+# Pin edges, layers and the keep-out come from the layout settings, the
+# supply layers from the limits. The tile's M1 and M2 rails end at its west
+# and east edges, where the layout makes them supply pins as well.
+tcl_setting        = $(shell sed -n 's/^set $(2)  *{\{0,1\}\([^}]*\)}\{0,1\} *$$/\1/p' $(1))
+toml_setting       = $(shell sed -n 's/^$(2) *= *"\(.*\)"/\1/p' $(1))
+LEF_CHECK_FILES   := $(TILE)/views/wgu_tile.lef $(TILE)/6_final.def $(TOP)/views/wgu.lef $(TOP)/6_final.def \
+                     $(TOP)/views/wgu.gds
+
+check-lef:
+	@mkdir -p $(CHECKS)
+	@for file in $(LEF_CHECK_FILES); do \
+	    test -s $$file || { echo "LEF CHECK FAIL: no $$file (make views)"; exit 1; }; \
+	done
+	$(PYTHON) checks/lef_check.py \
+	    --tile $(TILE)/views/wgu_tile.lef $(TILE)/6_final.def flow/tile/pins.order \
+	    --tile-edge $(call tcl_setting,flow/tile/settings.tcl,pin_edge) \
+	    --tile-layers "$(call tcl_setting,flow/tile/settings.tcl,pin_layers)" \
+	    --tile-supply $(call toml_setting,signoff/wgu_tile.limits.toml,top_supply_layer) --tile-supply-also "M1 M2" \
+	    --top $(TOP)/views/wgu.lef $(TOP)/6_final.def flow/top/wgu.pins $(TOP)/views/wgu.gds \
+	    --top-layers-h "$(call tcl_setting,flow/top/settings.tcl,pin_layers_h)" \
+	    --top-layers-v "$(call tcl_setting,flow/top/settings.tcl,pin_layers_v)" \
+	    --top-supply $(call toml_setting,signoff/wgu.limits.toml,top_supply_layer) \
+	    --keepout $(call tcl_setting,flow/top/settings.tcl,keepout_size) \
+	    > $(CHECKS)/lef.log 2>&1 || true
+	@cat $(CHECKS)/lef.log
+	@$(CHECK_VERDICT) $(CHECKS)/lef.log "LEF CHECK"
