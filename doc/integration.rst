@@ -2,112 +2,150 @@
 Eisenach-WGU Integration Notes
 ==================================
 
-1 Levels and Views
-==================
+1 Block
+=======
 
-Eisenach-WGU is handed over as two hardened levels. The tile ``wgu_tile``
-(46.656 x 93.420 um) is hardened once and placed eight times inside the top
-``wgu`` (304.128 x 304.560 um), four copies as R0 in the north row and four
+Eisenach-WGU is the weight-gradient unit ``wgu``, a hard block of
+304.128 x 304.560 um in ASAP7 at 1.0625 GHz (941 ps). It contains eight
+256 x 128 buffer macros, the feeder logic and eight copies of the hardened
+tile ``wgu_tile`` (46.656 x 93.420 um), four as R0 in the north row and four
 as MX in the south row. The chip instantiates only ``wgu``. The tile's views
-are needed at the chip level for the GDS merge and for flat timing, since
-the top's own views treat each tile as a block.
+are handed over as well, for the GDS merge and for flat timing across the
+hierarchy.
 
-Every view is built by make from a clean checkout into ``build/``, which is
-not committed. The views are listed in the following table with the target
-that makes them and where it puts them. The last column says whether the
-current flow builds the view yet.
+Both levels are signed off by the installed ``signoff`` command. The state
+of each check, with the runs that gave it, is in the README. The figures in these notes come from the routed layouts of run 006
+(tile) and run 127 (top) and from the whole sign-off runs on commits
+57bb37f (tile) and 04522cb (top), unless a figure names another run.
 
-==================  =====  ===================  =======================================  =========
-View                Level  Target               File                                     Built now
-==================  =====  ===================  =======================================  =========
-Netlist, synthesis  tile   ``make tile-synth``  ``build/wgu_tile/1_synth.v``             yes
-Netlist, placed     tile   ``make tile-place``  ``build/wgu_tile/3_place.v``             yes
-LEF (abstract)      tile   ``make tile-views``  ``build/wgu_tile/wgu_tile.lef``          yes
-Liberty, SS         tile   ``make tile-views``  ``build/wgu_tile/wgu_tile_slow.lib``     yes
-Liberty, TT         tile   ``make tile-views``  ``build/wgu_tile/wgu_tile_typical.lib``  yes
-Liberty, FF         tile   ``make tile-views``  ``build/wgu_tile/wgu_tile_fast.lib``     yes
-DEF, netlist, SPEF  tile   ``make tile-final``  ``build/wgu_tile/6_final.{def,v,spef}``  no
-SDC, final          tile   ``make tile-final``  ``build/wgu_tile/6_final.sdc``           no
-GDS                 tile   ``make tile-gds``    ``build/wgu_tile/6_final.gds``           no
-Netlist, synthesis  top    ``make top-synth``   ``build/wgu/1_synth.v``                  yes
-Netlist, placed     top    ``make top-place``   ``build/wgu/3_place.v``                  yes
-DEF, netlist, SPEF  top    ``make top-final``   ``build/wgu/6_final.{def,v,spef}``       no
-LEF (abstract)      top    ``make top-final``   ``build/wgu/wgu.lef``                    no
-GDS                 top    ``make top-gds``     ``build/wgu/6_final.gds``                no
-Liberty             top    not defined yet                                               no
-SDC, source         both                        ``constraints/``                         yes
-==================  =====  ===================  =======================================  =========
+2 Views
+=======
 
-The stages after placement (clock tree, routing, final views and GDS) are
-being added to the flow, and no run of them is recorded yet. The tile's LEF
-and Liberty views used by every top run so far were written from its placed
-database on ideal clocks, so they carry no clock insertion delay and their
-timing rests on placement estimates of the wires. Once the tile is routed
-the flow writes them from its final database. The final DEF and GDS paths
-are those that the sign-off configurations of both levels read. The source
-SDC files are handed over as they are, one per level and mode:
-``wgu_func.sdc``, ``wgu_shift.sdc``, ``wgu_tile_func.sdc`` and
-``wgu_tile_shift.sdc``.
+Every view is built by make from a clean checkout, without this
+repository's earlier build folder. ``make views`` builds them into one
+folder per level, and ``make signoff`` builds them before the sign-off runs,
+which compare the committed LEF and Liberty views with the ones just built.
+The views are listed in the following table.
 
-2 Pins
-======
+=====================  ===================================  ===================================
+View                   Tile, ``build/wgu_tile/views/``      Top, ``build/wgu/views/``
+=====================  ===================================  ===================================
+GDS, merged            ``wgu_tile.gds``                     ``wgu.gds``
+LEF abstract           ``wgu_tile.lef``                     ``wgu.lef``
+Liberty, SS            ``wgu_tile_slow.lib``                ``wgu_slow.lib``
+Liberty, TT            ``wgu_tile_typical.lib``             ``wgu_typical.lib``
+Liberty, FF            ``wgu_tile_fast.lib``                ``wgu_fast.lib``
+Netlist, final         ``wgu_tile.v``                       ``wgu.v``
+SPEF                   ``wgu_tile.spef``                    ``wgu.spef``
+SDC, functional        ``wgu_tile_func.sdc``                ``wgu_func.sdc``
+SDC, scan shift        ``wgu_tile_shift.sdc``               ``wgu_shift.sdc``
+=====================  ===================================  ===================================
 
-2.1 Top
--------
+The LEF and Liberty views are also committed in ``views/wgu_tile/`` and
+``views/wgu/``, each with a first line that names its generator.
+``make views-update`` copies newly built ones there. GDS, netlists and SPEF
+are never committed.
 
-The top's pin order is written in ``flow/top/wgu.pins``, one group a line
-with its edge and its place, south to north on the west and east edges and
-west to east on the north edge. The floorplan places the pins in that
-order and fails on a pin out of place. The groups are listed in the
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+Each Liberty view is written in a session with only its own corner loaded,
+from the routed database with its clock tree propagated, and from
+constraints without the port drivers, so that a driver is not counted into
+every arc. The top's views carry the tiles through the tiles' own Liberty
+views of the same corner. The SPEF is extracted from the final DEF with the
+kit's rules, as the sign-off extracts. The top's Liberty and SDC views are
+timed on it. The tile's Liberty views, which the top was built and signed
+off with, are timed on the layout flow's own extraction, which gives about
+12% more wire capacitance on the tile (10.84 pF against 9.66 pF). The SDC
+views are the source constraints of each mode as the sign-off read them,
+with their reference pins resolved.
+
+3 Outline and Placement
+=======================
+
+The LEF gives the block as CLASS BLOCK, 304.128 x 304.560 um, with no
+SYMMETRY, so it is placed as R0 only. The supply feed points (Section 4)
+are fixed for R0 on the chip's bump grid, and another orientation would
+need them written again and the static drop signed off again.
+
+Signal pins lie on the west, east and north edges. The south edge has no
+pin. The LEF obstructs M1 to M9 over the whole outline from 1 um inside the
+edge, apart from the pins and the keep-out, so no chip wire crosses the
+block. The chip must leave room along the three pin edges for the wires that
+reach the pins. No halo figure has been checked at the chip level, since no
+chip run exists. The block keeps its own 5 um margin between its edge and
+its tiles and macros.
+
+A 30 x 30 um area at the south-east corner, x = 274.128 to 304.128 um and
+y = 0 to 30 um, is kept out for the cluster's thermal diode and process
+monitor. The block holds no cell, pin, wire or via there on any layer, and
+its LEF has no obstruction or pin there, so the chip can place those
+devices and route to them inside the block's outline. The M9 supply straps
+over that column start at y = 31 um. ``make checks`` checks the LEF and the
+GDS for a shape in the keep-out.
+
+4 Power
+=======
+
+Power enters from bumps above the block. The supply pins are the top's M9
+straps, 48 for VDD and 49 for VSS, each 1.6 um wide, and no other layer
+carries a supply pin. The top's M8 and M9 carry power only. Each rail has a
+bump on a 50 um grid, VSS offset from VDD by half a pitch in x and y, and
+each bump feeds the M9 straps over a 20 um pad. ``make top-power-sources``
+writes these feed points from the floorplan into ``signoff/wgu_power.toml``,
+where the sign-off reads them. The chip's bump map must match this grid, or
+the feed points must be written again from the chip's bumps.
+
+The static drop limit of 3% per rail (21 mV of 0.7 V) counts from the
+bumps. It is shared as 0.5% inside the tile and 2.5% at the top. The
+measured drops at TT with the bench workload's activity are listed in the
 following table.
 
-============  ==================================  ==========================================
-Edge          Place (um)                          Pins
-============  ==================================  ==========================================
-West          y = 110.16 to 152.16                activation stream
-West          y = 152.16 to 194.16                gradient stream
-East          y = 110.16 to 194.16                result stream
-North         x = 133.06 to 143.42 (tiles 1, 2)   ``rst_n``, ``clk``, ``scan_en``,
-                                                  ``cfg_clk``, ``cfg_rst_n``
-North         x = 190.08 to 200.45 (tiles 2, 3)   ``scan_in[0:12]``, ``scan_out[0:12]``
-North         above each tile column              ``scan_in[13:44]``, ``scan_out[13:44]``,
-                                                  the chains of the column's two tiles
-North         x = 247.10 to 304.13                AXI4-Lite, ``irq``
-============  ==================================  ==========================================
+=================================  ==========================  ===================
+Figure                             Drop                        Source
+=================================  ==========================  ===================
+Tile, worst drop                   1.08 mV VDD, 1.04 mV VSS    run 006, sign-off
+Top, worst drop of either rail     8.33 mV (1.19%)             run 127, sign-off
+Summed at a tile's pins            2.67 mV (0.38%)             ``make checks``
+=================================  ==========================  ===================
 
-Top pins lie on M4 and M6 on the west and east edges and on M5 and M7 on the
-north edge. The south edge carries no pin.
+The worst point of the block is therefore 1.19% below its bumps, and a drop
+of up to 1.81% (12.7 mV) in the chip's grid and bumps keeps every point of
+the block within the 3%. Each buffer macro counts as 3 mW, so the top's
+figures are estimates (Section 10).
 
-2.2 Tile
---------
-
-The tile's pin order is written in ``flow/tile/pins.order``, west to east in
-the tile's own frame, and both the tile flow and the top's floorplan read
-it. Every signal pin lies on the south edge (the edge that faces the feeder
-band in both orientations), on M3 and M5 at a slot pitch of 0.144 um. From
-west to east the groups are scan, activation operand, ``clk`` and ``rst_n``,
-gradient operand, and results. Tile origins step by 57.024 um, a multiple
-of 0.576 um, so that the pins of every copy lie on the top's M3, M5 and M7
-tracks. The supply pins are the tile's M6 straps.
-
-3 Clocks
+5 Clocks
 ========
 
 The block has two clock ports on the north edge. ``clk`` is the core clock,
-941 ps (1.0625 GHz). ``cfg_clk`` must be generated outside the block as
-``clk`` divided by 2, with its rising edges aligned to rising edges of
-``clk``, and enters on its own port. The constraints declare it as a clock
-generated from ``clk``, so every path between the two clocks is timed as a
-synchronous path and the block has no synchronizer. The skew between the two
-ports at the chip level must therefore be closed as for one clock. In scan
-shift the tester drives both ports at 100 MHz.
+941 ps. ``cfg_clk`` must be ``clk`` divided by 2, with its rising edges
+aligned to rising edges of ``clk``, and enters on its own port. The
+constraints declare it as a clock generated from the ``clk`` port, so every
+path between the two clocks is timed as a synchronous path and the block
+has no synchronizer. At the chip level the two ports must be balanced as one
+clock, and the chip's timing must declare ``cfg_clk`` the same way. The
+uncertainty used inside the block is 28 ps for setup and 10 ps for hold.
+
+The insertion delay from each clock port to the block's sinks is given in
+the Liberty views (min_clock_tree_path and max_clock_tree_path) and is
+listed in the following table at an input slew of 10 ps. For ``clk`` the
+sinks include the tiles' clock pins. The chip balances its tree to the
+block's ports with these figures, and the port arcs already contain them.
+
+=========  ===============  ===============
+Corner     ``clk`` (ps)     ``cfg_clk`` (ps)
+=========  ===============  ===============
+SS         349 to 448       417 to 451
+TT         257 to 330       299 to 323
+FF         204 to 262       231 to 250
+=========  ===============  ===============
 
 Inside the top the tree runs from the north pins down the channel between
 tiles 1 and 2 to the band, and along the band to the tiles, macros and
-registers. Each tile's clock pin is reached earlier than the top's
-registers by the tile's own insertion delay, as its timing view gives it.
+registers. The port registers are reached at 420.5 ps on average at SS and
+232.9 ps at FF, and the port budgets of Section 7 count from there. In scan
+shift the tester drives both ports at 100 MHz.
 
-4 Resets
+6 Resets
 ========
 
 Both resets are synchronous and active low, each on its own clock.
@@ -141,63 +179,17 @@ following sequence.
 
 A configuration reset alone needs no re-arming. A running or queued job
 continues with its own parameters, and only the registers and interrupt
-enables must be written again. The Interface Specification (Section 6)
-gives what each port shows during each reset.
+enables must be written again. The Eisenach-WGU Interface Specification
+(Section 6) gives what each port shows during each reset.
 
-5 Power
-=======
-
-Power enters from bumps above the block, and the top's M8 and M9 carry
-power only. Each rail (VDD, VSS) has a bump on a 50 um grid, VSS offset from
-VDD by half a pitch in x and y, and each bump feeds the M9 straps over a
-20 um pad. ``make top-power-sources`` writes these feed points from the
-floorplan into ``signoff/wgu_power.toml``, where sign-off reads them. The
-chip's bump map must match this grid, or the feed points must be written
-again from the chip's bumps.
-
-The static drop limit of 3% per rail is shared between the levels: 0.5%
-inside the tile, fed over its own M6 straps, and 2.5% at the top. Each
-buffer macro counts as 3 mW, 24 mW for the eight. The sign-off gives a
-worst drop of 1.08 mV (VDD) and 1.04 mV (VSS) inside the tile (run 006) and
-1.19% at the top (run 127), and the two summed at the tile pins reach
-2.67 mV (0.38%). The top's figures rest on the macro's typical-only view.
-
-6 Keep-Out
-==========
-
-A 30 x 30 um area at the south-east corner of the top, x = 274.128 to
-304.128 um and y = 0 to 30 um, is left for the cluster's thermal diode and
-process monitor. It holds no cell, macro, pin, wire or via of the block on
-any layer. The floorplan puts a placement blockage and a routing obstruction
-on every metal and cut layer over it, and the floorplan check fails on an
-instance inside it. The nearest tile (tile 7) ends at x = 247.104 um.
-
-7 Scan
-======
-
-The block has 45 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
-with one ``scan_en`` for all. Shift runs at 100 MHz on both clock ports, and
-``scan_en`` must be 0 in functional operation. The chains are listed in the
-following table with the lengths of the latest stitching.
-
-=========  =======  ============  =========  =====================================
-Chains     Clock    Flops each    Flops      Source
-=========  =======  ============  =========  =====================================
-0 to 11    clk      807           9,684      top placement, run 127
-12         cfg_clk  358           358        top placement, run 127
-13 to 44   clk      963 to 964    30,832     tile placement, run 006
-=========  =======  ============  =========  =====================================
-
-Chain 13 + 4t + c is chain c of tile t. The longest chain has 964 flops, so
-one load takes 964 shift cycles (9.64 us at 100 MHz). The buffer macros are
-not on any chain.
-
-8 Port Timing
+7 Port Timing
 =============
 
-The budgets are given as the delay outside the block, counted from the mean
-clock arrival at the block's port registers. They are listed in the
-following table.
+Every port is registered inside the block, and no path runs from an input
+port to an output port without a register. The budgets are the delay
+outside the block, counted from the mean clock arrival at the block's port
+registers, and are listed in the following table. The Liberty views give
+the same ports' arcs at each corner.
 
 ==================================  ===========  =================================
 Ports                               Clock        Outside the block
@@ -210,33 +202,95 @@ Scan ports in functional mode       own clock    40% of the period
 Every port in scan shift            10 ns        40% of the period
 ==================================  ===========  =================================
 
-Every port is registered inside the block, and no path runs from an input
-port to an output port without a register. Inside the top each tile port
-gives 565 ps of the cycle to the top and 376 ps to the tile.
+Inside the top each tile port gives 565 ps of the cycle to the top and
+376 ps to the tile. The worst paths of both levels at sign-off are recorded
+in run records 008 and 107.
 
-9 Open Items
-============
+8 Scan
+======
 
-The block is not signed off. Neither level has been routed, so no final
-DEF, GDS or SPEF exists, and the installed ``signoff`` command has run only
-its early checks on the placed databases (SIGNOFF PARTIAL at both levels,
-not signed off). The open items are listed in the following table.
+The block has 45 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
+with one ``scan_en`` for all. Shift runs at 100 MHz on both clock ports, and
+``scan_en`` must be 0 in functional operation. The chains are listed in the
+following table with the lengths of the final layouts.
 
-===========================  =============================================================
-Item                         State
-===========================  =============================================================
-Top testbench                does not build yet. The simulator writes 736 MB of C++ for
-                             it, and the compiler was stopped for lack of memory after
-                             20 minutes. The bench check of the tile's sign-off run in
-                             continuous integration fails on it, and no throughput has
-                             been measured by it.
-Clock tree, routing, GDS     no run recorded at either level
-Static drop                  estimates only (Section 5)
-Own checks                   scan shift, four-state reset, feeder latency, utilization,
-                             SLVT share, summed static drop and flat timing have not
-                             run yet
-Timing views of the tile     from placement on ideal clocks
-===========================  =============================================================
+=========  =======  ============  =========  =====================================
+Chains     Clock    Flops each    Flops      Source
+=========  =======  ============  =========  =====================================
+0 to 11    clk      807           9,684      top, run 127
+12         cfg_clk  358           358        top, run 127
+13 to 44   clk      963 to 964    30,832     tile, run 006
+=========  =======  ============  =========  =====================================
 
-The first item is the one listed as pending for sign-off. The others follow
-from the runs made so far.
+Chain 13 + 4t + c is chain c of tile t. The longest chain has 964 flops, so
+one load takes 964 shift cycles (9.64 us at 100 MHz). ``make checks``
+shifts a pattern through every chain of the final netlists. The buffer
+macros are not on any chain.
+
+9 Pins
+======
+
+9.1 Top
+-------
+
+The top's pin order is handed over as ``flow/top/wgu.pins``, one group a
+line with its edge and its place, south to north on the west and east edges
+and west to east on the north edge. The groups are listed in the following
+table.
+
+============  ==================================  ==========================================
+Edge          Place (um)                          Pins
+============  ==================================  ==========================================
+West          y = 110.16 to 152.16                activation stream
+West          y = 152.16 to 194.16                gradient stream
+East          y = 110.16 to 194.16                result stream
+North         x = 133.06 to 143.42 (tiles 1, 2)   ``rst_n``, ``clk``, ``scan_en``,
+                                                  ``cfg_clk``, ``cfg_rst_n``
+North         x = 190.08 to 200.45 (tiles 2, 3)   ``scan_in[0:12]``, ``scan_out[0:12]``
+North         above each tile column              ``scan_in[13:44]``, ``scan_out[13:44]``,
+                                                  the chains of the column's two tiles
+North         x = 247.10 to 304.13                AXI4-Lite, ``irq``
+============  ==================================  ==========================================
+
+The LEF has 851 signal pins (632 inputs and 219 outputs): 518 on the west
+edge and 131 on the east edge, all on M4, and 148 on M5 and 54 on M7 on the
+north edge.
+
+9.2 Tile
+--------
+
+The tile's pin order is handed over as ``flow/tile/pins.order``, west to
+east in the tile's own frame. Its 217 signal pins lie on the south edge, the
+edge that faces the feeder band in both orientations, 109 on M3 and 108 on
+M5. From west to east the groups are scan, activation operand, ``clk`` and
+``rst_n``, gradient operand, and results. Tile origins step by 57.024 um, a
+multiple of 0.576 um, so that the pins of every copy lie on the top's M3, M5
+and M7 tracks. The supply pins are the tile's M6 straps, and the ends of its
+M1 and M2 rails at the west and east edges.
+
+10 Estimates and Open Items
+===========================
+
+The kit's buffer macro (``fakeram_256x128``) has one Liberty view at TT, a
+LEF and no GDS. The following figures therefore rest on it and are
+estimates.
+
+* Every path into and out of the eight macros at SS and FF is timed on the
+  TT tables, scaled by a 10% derate, with the TT setup and hold
+  requirements (50 ps). The closest is hold into a macro input at FF,
+  +12.5 ps in the sign-off (run record 107). No port arc of the top's
+  Liberty views passes a macro.
+* The macros' power counts as 3 mW each, in the power figure and the static
+  drop.
+* The top's GDS holds each macro as an empty cell, so nothing inside a
+  macro has been checked for DRC, LVS or parasitics.
+
+The chip must supply the real memory's Liberty at SS, TT and FF, its GDS
+and a LEF with this pin-out. The top's timing must then be run again at SS
+and FF, the hold into the macros first, and the top's views rebuilt.
+
+The kit's simulation model of the macro ORs a write into the old word. The
+project's own model (``tests/models``) is used where data is read back.
+
+The other open items and weaknesses are listed in the README and in
+``signoff/pending``, with their reasons.
