@@ -1,5 +1,5 @@
 # ============================================================================
-# tests.mk : the reference model's cases and the unit benches
+# tests.mk : model cases, unit benches and proofs
 # ============================================================================
 # Each run is four-state, with one fixed seed, and passes only on its verdict
 # line: a crash, a time-out or a run that stops before its verdict fails.
@@ -16,7 +16,7 @@ TEST_CONFIG_RTL   := rtl/wgu_pkg.sv rtl/wgu_clock_gate.sv rtl/wgu_job_queue.sv \
 TEST_FEEDER_RTL   := rtl/wgu_pkg.sv rtl/wgu_lfsr.sv rtl/wgu_feeder_largest.sv \
                      rtl/wgu_feeder_round.sv rtl/wgu_feeder_scale.sv rtl/wgu_feeder_pipe.sv
 
-TEST_TARGETS      := test-model test-config test-feeder test-tile-c2 test-tile-c1 test-smoke
+TEST_TARGETS      := test-model test-config test-feeder test-tile-c2 test-tile-c1 test-smoke proofs
 
 # $(1) log name, $(2) verdict name, $(3) top module, $(4) sources and options
 define run_test
@@ -56,3 +56,37 @@ test-smoke: $(CHECKS)/cells.v
 	$(call run_test,smoke,SMOKE,wgu_top_smoke_tb,$(CHECKS)/cells.v model/wgu_model_pkg.sv \
 	    $(TEST_MACRO_MODEL) $(TILE_RTL) $(filter-out $(TILE_RTL),$(TOP_RTL)) \
 	    tests/unit/wgu_top_smoke_tb.sv)
+
+# ============================================================================
+# Proofs
+# ============================================================================
+# Each proof compares an RTL copy with a mutant made by its patch, or checks
+# a property of the tile that another proof assumes, by k-induction from a
+# start of zeros. Make them all with 'make proofs'.
+
+FORMAL            := build/formal
+PROOF_WALL_S      := 900
+
+PROOF_TARGETS     := proof-discard proof-feeder_reset proof-shadow_entry16 \
+                     proof-shadow_entry13 proof-tile_order proof-capture
+
+PROOF_RTL_discard        := rtl/wgu_cfg_cross.sv rtl/wgu_stream_in.sv
+PROOF_RTL_feeder_reset   := $(TEST_FEEDER_RTL)
+PROOF_RTL_shadow_entry16 := rtl/wgu_clock_gate.sv rtl/wgu_result_shadow.sv
+PROOF_RTL_shadow_entry13 := rtl/wgu_clock_gate.sv rtl/wgu_result_shadow.sv
+PROOF_RTL_tile_order     := $(TILE_RTL)
+PROOF_RTL_capture        := $(TEST_FEEDER_RTL) rtl/wgu_repeater.sv rtl/wgu_buffer_ctrl.sv
+
+# The order proof has no mutant.
+proof_patch       = $(if $(filter tile_order,$(1)),-,tests/formal/$(1).patch)
+
+.PHONY: proofs $(PROOF_TARGETS)
+proofs:
+	$(call run_each,$(PROOF_TARGETS),PROOFS,proofs)
+
+$(PROOF_TARGETS): proof-%:
+	@mkdir -p $(FORMAL)
+	tests/formal/prove.sh $* $(PROOF_WALL_S) $(call proof_patch,$*) $(PROOF_RTL_$*) \
+	    > $(FORMAL)/$*.log 2>&1 || true
+	@tail -1 $(FORMAL)/$*.log
+	@$(CHECK_VERDICT) $(FORMAL)/$*.log "PROOF $*"
