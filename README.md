@@ -19,7 +19,7 @@ macro rest on its typical-only view and are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release bars passed (28 checks) | run 006, 57bb37f and 9c80c8c |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 127, 04522cb |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed (30 checks) | run 127, 04522cb and 9c80c8c |
 | Clock, tile | 941 ps at SS | setup +38.8 ps at SS, hold +5.7 ps at FF | run 006, 57bb37f |
 | Clock, top | 941 ps at SS | setup +11.1 ps at SS, hold +7.1 ps at FF | run 127, 04522cb |
 | Flat timing across the tile pins | met | setup +54.8 ps at SS, hold +27.5 ps at FF (both modes) | runs 006 and 127, `make checks` |
@@ -49,7 +49,8 @@ come from the whole sign-off runs on the current limits, the tile's on
 commit 57bb37f and the top's on commit 04522cb, both with `--record`
 (`runs/signoff_wgu_tile.txt`, `runs/signoff_wgu.txt`), and equal those of
 the earlier recorded runs. The release bars (`signoff run --release`) passed
-at the tile on commit 9c80c8c (`runs/release_wgu_tile.txt`).
+at both levels on commit 9c80c8c (`runs/release_wgu_tile.txt`,
+`runs/release_wgu.txt`).
 
 Closed: RTL, bench, coverage and mutants in CI, with the reference model's
 hand-worked cases, the unit benches and the formal proofs (`make tests`);
