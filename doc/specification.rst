@@ -833,6 +833,9 @@ Run                   Contents
 The project's own scripts cover the checks that the sign-off command does
 not make: the scan shift through every chain, a short four-state simulation
 in which no control output is unknown after reset, flat timing across the
-hierarchy, the feeder latency bound, utilization, the SLVT share and the
-summed static drop. The installed command ``signoff`` is the sign-off at both
+hierarchy, the feeder latency bound, utilization, the SLVT share, the
+summed static drop and the hand-off LEF views against the layouts. Formal
+proofs by k-induction (``tests/formal``) show that no allowed stimulus
+reveals four of the mutants that survive the testbench, and a fifth as far
+as the tiles' activation bus. The installed command ``signoff`` is the sign-off at both
 levels, and only SIGNOFF PASS counts as signed off.
