@@ -13,10 +13,12 @@ as MX in the south row. The chip instantiates only ``wgu``. The tile's views
 are handed over as well, for the GDS merge and for flat timing across the
 hierarchy.
 
-Both levels are signed off by the installed ``signoff`` command. The state
-of each check, with the runs that gave it, is in the README. The figures in these notes come from the routed layouts of run 006
-(tile) and run 127 (top) and from the whole sign-off runs on commits
-57bb37f (tile) and 04522cb (top), unless a figure names another run.
+These notes describe release 1.0 (commit 5951cc9), which is signed off at
+both levels by the installed ``signoff`` command, with its release bars
+passed. The state of each check, with the runs that gave it, is in the
+README. The figures in these notes come from the routed layouts of run 006
+(tile) and run 127 (top), rebuilt and signed off by ``make signoff`` on
+commit 5951cc9, unless a figure names another run.
 
 2 Views
 =======

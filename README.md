@@ -18,17 +18,17 @@ macro rest on its typical-only view and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release bars passed (28 checks) | run 006, 57bb37f and 9c80c8c |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed (30 checks) | run 127, 04522cb and 9c80c8c |
-| Clock, tile | 941 ps at SS | setup +38.8 ps at SS, hold +5.7 ps at FF | run 006, 57bb37f |
-| Clock, top | 941 ps at SS | setup +11.1 ps at SS, hold +7.1 ps at FF | run 127, 04522cb |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | run 006, 5951cc9 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | run 127, 5951cc9 |
+| Clock, tile | 941 ps at SS | setup +38.8 ps at SS, hold +5.7 ps at FF | run 006, 5951cc9 |
+| Clock, top | 941 ps at SS | setup +11.1 ps at SS, hold +7.1 ps at FF | run 127, 5951cc9 |
 | Flat timing across the tile pins | met | setup +54.8 ps at SS, hold +27.5 ps at FF (both modes) | runs 006 and 127, `make checks` |
 | Flat timing, every path and inside a tile | met | every path +18.6 ps setup, +3.1 ps hold (an input port under the project's constraints); inside a tile +38.7 ps setup, +7.7 ps hold | runs 006 and 127, `make checks` on 525993d |
 | Clock skew, top | within the sign-off limits | 51.6 ps, port registers 28.1 ps, slew 46.9 ps | run 127 |
 | Buffer read to tile register | at most 14 cycles | 12 cycles | run 127, `make checks` |
-| Bench throughput | 256 per cycle | 256 multiply-accumulates per cycle | 04522cb |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | 57bb37f, 04522cb |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%, top 100% and 80%; four survivors proven, one in part, three on reading (`signoff/pending`) | 57bb37f, 04522cb |
+| Bench throughput | 256 per cycle | 256 multiply-accumulates per cycle | 5951cc9 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | 5951cc9 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%, top 100% and 80%; four survivors proven, one in part, three on reading (`signoff/pending`) | 5951cc9 |
 | Tile utilization | 58% after routing | 59.1% | run 006 |
 | SLVT share | at most 35% per level | tile 5.1%, top 12.3% | runs 006 and 127 |
 | Static drop | at most 3% per rail, levels summed | tile 0.15%, top 1.19%, summed at the tile pins 0.38% | runs 006 and 127, `make checks` |
@@ -41,16 +41,21 @@ macro rest on its typical-only view and are estimates.
 
 ## Release 1.0
 
-Release 1.0 hands both levels to chip integration: their GDS, LEF,
-Liberty at three corners, netlists, parasitics and constraints, the
-specification and model, the pin orders and the integration notes. The RTL
-and the layouts are unchanged since commit 986a217. The figures in the table
-come from the whole sign-off runs on the current limits, the tile's on
-commit 57bb37f and the top's on commit 04522cb, both with `--record`
-(`runs/signoff_wgu_tile.txt`, `runs/signoff_wgu.txt`), and equal those of
-the earlier recorded runs. The release bars (`signoff run --release`) passed
-at both levels on commit 9c80c8c (`runs/release_wgu_tile.txt`,
-`runs/release_wgu.txt`).
+Release 1.0 is commit 5951cc9. It hands both levels to chip integration:
+their GDS, LEF, Liberty at three corners, netlists, parasitics and
+constraints, the specification and model, the pin orders and the
+integration notes. `make signoff` in a clean clone of 5951cc9 with an empty
+build folder, the lock compared, rebuilt both levels and their views in 68
+minutes and gave SIGNOFF PASS from the installed `signoff` command at both
+levels (tile 29 checks, top 31, the committed views compared with the
+rebuilt ones), and all ten own checks passed (`runs/make_signoff.txt`).
+The release bars (`signoff run --release`) then passed at both levels in
+the same clone (`runs/release_wgu_tile.txt`, `runs/release_wgu.txt`). The
+figures in the table are those of these runs. They equal the whole runs on
+the current limits with `--record`, the tile's on commit 57bb37f and the
+top's on commit 04522cb (`runs/signoff_wgu_tile.txt`,
+`runs/signoff_wgu.txt`). The RTL and the layouts are unchanged since
+commit 986a217.
 
 Closed: RTL, bench, coverage and mutants in CI, with the reference model's
 hand-worked cases, the unit benches and the formal proofs (`make tests`);
