@@ -202,6 +202,7 @@ NAMED_KINDS = [
     (r"^rebuffer\d+$", "rebuffering"),
     (r"^max_length\d+$", "long-wire repeater"),
     (r"^load_slew\d+$", "slew repeater"),
+    (r"^max_cap\d+$", "slew repeater"),
     (r"^wire\d+$", "routed-wire repeater"),
 ]
 BUFFER_MASTER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_(R|L|SL)$")
@@ -237,6 +238,11 @@ def flop_twin(before):
     if not found:
         return None
     return f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}"
+
+
+# Families of one function under two names: repair may size an inverter up
+# to the clock inverter, which is an inverter too.
+SAME_FUNCTION = {"CKINVDC": "INV"}
 
 
 def family(master):
@@ -491,7 +497,7 @@ def main():
             label = "scan swap" if after == twin else "scan swap, then resized"
         else:
             old, new = family(before), family(after)
-            if old[0] != new[0]:
+            if SAME_FUNCTION.get(old[0], old[0]) != SAME_FUNCTION.get(new[0], new[0]):
                 raise GrowthError(f"{name}: {before} became {after}, another function")
             if old[1] != new[1] and old[2] != new[2]:
                 label = "resized, drive and threshold"
