@@ -80,12 +80,12 @@ set tree_hold [sta::worst_slack -min]
 # inputs ask 50 ps at every corner and their channels are narrow.
 repair_design -max_wire_length $repair_max_wire
 hook repair_price
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 join_region_groups
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 join_region_groups
 detailed_placement

@@ -22,7 +22,7 @@ report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $rep
 # ----------------------------------------------------------------------------
 # Fill is taken out first, so that new cells find rows, and laid again after.
 remove_fillers
-hook routed_repair
+hook top/routed_repair
 filler_placement $filler_cells
 global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1

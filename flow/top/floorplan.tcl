@@ -292,6 +292,17 @@ proc driver_of {net} {
   return ""
 }
 
+# Whether a net comes from one of the input ports given to a region
+proc from_region_port {net patterns} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { return 1 }
+    }
+  }
+  return 0
+}
+
 dict for {name patterns} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -309,6 +320,8 @@ dict for {name patterns} $regions {
   }
   if {!$registers} { error "region $name: {$patterns} matches no instance" }
 
+  set ports {}
+  if {[dict exists $region_ports $name]} { set ports [dict get $region_ports $name] }
   set gates 0
   for {set depth 0} {$depth < $region_logic_depth} {incr depth} {
     foreach inst [$block getInsts] {
@@ -319,6 +332,7 @@ dict for {name patterns} $regions {
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         incr inputs
+        if {[from_region_port [$iterm getNet] $ports]} continue
         set driver [driver_of [$iterm getNet]]
         if {$driver eq "" || [$driver getGroup] ne $group} { set inside 0; break }
       }

@@ -31,10 +31,15 @@ set route_hold [sta::worst_slack -min]
 # Design limits were repaired at placement and after the tree. A third
 # repair on global routes buffered some 18,000 nets over the tiles and
 # macros for sharper edges, which no limit asks for, and lost 95 ps.
+# Hold is not repaired here: on global routes the clock wires are estimated
+# with up to 90 ps more latency than extraction finds, so the flow saw hold
+# misses of up to -51.7 ps that the routed layout does not have, and added
+# 3,748 hold buffers for them in release 1.0 (record 109). Hold is repaired
+# after the tree, where the estimates agree with extraction in skew, and on
+# the extracted wires of the routed top (eco.tcl).
 global_route -start_incremental
 hook repair_price
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 join_region_groups
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt

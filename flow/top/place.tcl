@@ -21,7 +21,11 @@ source $::env(FLOW_COMMON)/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 # Placement and design repair
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density
+# The timing-driven placement weighs nets by their slack, but its own
+# buffering and sizing are not kept: they are judged on ideal clocks, and
+# kept at least 12,175 cells in release 1.0 (record 108). The repairs below
+# and after the tree buffer what the timing then needs (record 109).
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # Nets cross the macro band and the tiles, where no buffer can stand, and
@@ -42,9 +46,10 @@ hook failing_paths
 # Sizing and buffering only, so that every register and gate keeps its
 # place in the netlist for the equivalence check. The top's free area is
 # about three times its cell area, so repair may spend area on paths that
-# miss by far (the repair's stock price stops at such paths).
+# miss by far (the repair's stock price stops at such paths). Each repair
+# aims at a setup margin, which the tree and the routed wires take back.
 hook repair_price
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 join_region_groups
 detailed_placement
 estimate_parasitics -placement
@@ -52,7 +57,7 @@ estimate_parasitics -placement
 # Buffers that the repair puts over the tiles and macros are legalized up
 # to 230 um away, which undoes part of it on the long paths, so the legal
 # placement is repaired once more.
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 join_region_groups
 detailed_placement
 check_placement -verbose

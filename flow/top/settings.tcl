@@ -58,6 +58,12 @@ set regions [dict create \
   collector  {u_result_collect.*} \
   config     {u_config.u_regs.*}]
 set region_logic_depth 3
+# Input ports whose gates count as the region's own: a skid buffer's
+# multiplexers read the stream inputs beside the region's registers. Left
+# outside, they stood above the region, and the input nets went round it
+# to reach them (record 107).
+set region_ports [dict create \
+  streams    {s_act_tdata* s_act_tvalid s_act_tlast s_grad_tdata* s_grad_tvalid s_grad_tlast}]
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -130,6 +136,11 @@ set cfg_delay_buffer       BUFx4_ASAP7_75t_R
 set cfg_balance_tolerance  12
 set cfg_delay_limit        12
 
+# Setup slack aimed at by the repairs of the placement, after the tree and
+# on global routes, so that paths keep a margin for the routed wires, the
+# sign-off's extraction and its derates (record 109)
+set repair_setup_margin    30
+
 # Hold slack aimed at beyond the 10 ps uncertainty, for the routed wires
 set hold_margin            5
 
@@ -145,3 +156,7 @@ set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75
                         FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rc_rules           rcx_patterns.rules
 set eco_rounds         4
+# Setup and hold slack aimed at on extracted wires, for the sign-off's
+# margins: its hold read 1 ps below the flow's (run 142)
+set eco_setup_margin   28
+set eco_hold_margin    7

@@ -72,7 +72,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth
 # Floorplan: tiles, macros, keep-out, taps, power grid, pins, scan flops
 # ----------------------------------------------------------------------------
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(TILE_VIEW_LEF) $(TILE_VIEW_LIB) FORCE
-	$(call content_stamp,$(TOP)/1_synth.v $(TOP_SDC) $(TOP_SETTINGS) $(TILE_VIEW_LEF) $(TILE_VIEW_LIB) flow/common/setup.tcl flow/common/scan_swap.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
+	$(call content_stamp,$(TOP)/1_synth.v $(TOP_SDC) $(TOP_SETTINGS) $(TILE_VIEW_LEF) $(TILE_VIEW_LIB) flow/common/setup.tcl flow/common/scan_swap.tcl $(wildcard $(FLOW_HOOKS)/*.tcl $(FLOW_HOOKS)/top/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	@mkdir -p $(TOP)/logs
@@ -84,7 +84,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 # Scan chains, timing-driven placement, repair
 # ----------------------------------------------------------------------------
 $(TOP)/stamps/place: $(TOP)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/common/setup.tcl flow/common/regions.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
+	$(call content_stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/common/setup.tcl flow/common/regions.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl $(FLOW_HOOKS)/top/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	@mkdir -p $(TOP)/logs
@@ -98,7 +98,7 @@ $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb ;
 # Clock tree, hold and setup repair
 # ----------------------------------------------------------------------------
 TOP_LATE_SETTINGS := $(TOP_SETTINGS) flow/common/setup.tcl flow/common/regions.tcl flow/top/summary.tcl \
-                     flow/top/clock_report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+                     flow/top/clock_report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl $(FLOW_HOOKS)/top/*.tcl)
 TOP_LATE_VIEWS     = $(TOP_LEF_FILES) $(TOP_LIB_FILES) $(TOP_FAST_LIBS) $(CELL_DONT_USE)
 
 # $(call top_stage,STAGE,SOURCE,SCRIPT) gives the stamp and the rule of a
