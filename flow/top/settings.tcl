@@ -110,7 +110,8 @@ set clock_layers     M4-M7
 set place_density    0.60
 
 # Longest unbuffered wire in um, and the area that repair may spend for 1%
-# of the period
+# of the period. Bounds of 160 and 200 um left the repeaters as they
+# were (runs 134 and 136): the slew limit, not this bound, decides them.
 set repair_max_wire  80
 set area_per_period  20
 
@@ -120,7 +121,10 @@ set area_per_period  20
 # Slew is aimed below the 60 ps limit at typical, because the tree is built
 # at the slow corner. The stream and collector regions are full, so their
 # leaf buffers stand outside them: small clusters keep those leaves' slew
-# and arrival close to the rest.
+# and arrival close to the rest. With clusters up to 30 um across, the
+# stream registers were reached 47.3 ps after the mean at SS, over the
+# sign-off's 47.05 ps port bound (run 145); 20 um brought the flow's figure
+# from 46.7 to 33.1 ps (run 148).
 set clock_estimate_layer   M5
 set clock_root_buffer      BUFx24_ASAP7_75t_R
 set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
@@ -128,7 +132,7 @@ set clock_max_slew         50
 set clock_max_skew         70
 set clock_repair_skew      30
 set clock_cluster_size     16
-set clock_cluster_diameter 30
+set clock_cluster_diameter 20
 
 # Buffers at the cfg_clk root until its registers' mean arrival is within
 # half a buffer delay of clk's
