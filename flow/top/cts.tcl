@@ -77,7 +77,9 @@ set tree_hold [sta::worst_slack -min]
 # Repair
 # ----------------------------------------------------------------------------
 # Hold is repaired at both corners with a margin, since the buffer macros'
-# inputs ask 50 ps at every corner and their channels are narrow.
+# inputs ask 50 ps at every corner and their channels are narrow. This is
+# the last hold repair before routing: on placement estimates the tree's
+# skew agrees with extraction, on global routes it does not (record 109).
 repair_design -max_wire_length $repair_max_wire
 hook repair_price
 repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
