@@ -40,6 +40,33 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2, 
 125  top    eco        -191.8    --        -19.8      --        91   --                66,671
 126  top    global rt  --        --        --         GRT-0232  --   55,173, 60%       62,102
 127  top    final      +13.1     0         +6.9       0         0    55,895, 61%       68,578
+128  top    global rt  -190.4    -450.1    +4.4       --        --   55,660, 60%       63,239
+129  top    final      +5.7      0         -15.0      --        --   55,457, 60%       63,626
+130  top    final      +2.1      0         +5.5       --        --   55,656, 60%       65,756
+131  top    final      +11.4     0         +5.0       --        --   55,526, 60%       61,658
+132  top    final      +29.0     0         +5.1       --        --   55,690, 61%       66,139
+133  top    final      -12.2     -12.2     +5.0       --        --   55,432, 60%       60,700
+134  top    final      +4.8      0         +5.2       --        --   55,431, 60%       61,612
+135  top    final      +31.6     0         +5.2       --        --   55,635, 60%       66,840
+136  top    final      +10.5     0         +5.2       --        --   55,431, 60%       61,612
+137  top    final      +18.8     0         +5.0       --        --   55,526, 60%       61,658
+138  top    final      -4.8      -4.8      +5.0       --        --   55,432, 60%       60,700
+139  top    final      +7.0      0         +5.0       --        --   55,436, 60%       62,144
+140  top    final      +19.9     0         +5.1       --        --   55,451, 60%       61,471
+141  top    final      +29.6     0         +3.1       --        --   55,309, 60%       59,348
+142  top    final      +29.6     0         +5.8       --        0    55,309, 60%       59,350
+143  top    final      +24.9     0         +5.2       --        --   55,469, 60%       61,371
+144  top    final      +32.3     0         +5.9       --        --   55,405, 60%       60,026
+145  top    final      +29.6     0         +7.1       --        0    55,309, 60%       59,359
+146  top    global rt  -415.7    -17,082   -61.3      468       --   55,101, 60%       58,444
+147  top    global rt  -247.5    -6,821.1  -5.9       1,902     --   55,012, 60%       58,080
+148  top    final      +30.9     0         +7.1       --        0    55,502, 60%       60,283
+149  top    final      +29.6     0         +7.1       --        0    55,309, 60%       59,359
+150  top    final      +29.6     0         +7.1       --        0    55,309, 60%       59,359
+151  top    final      +29.6     0         +7.1       --        0    55,309, 60%       59,359
+152  top    final      +44.4     0         +7.1       --        0    55,502, 60%       60,283
+153  top    final      +48.3     0         +7.1       --        0    55,502, 60%       60,283
+154  top    final      +59.2     0         +7.1       --        0    55,503, 60%       60,285
 ===  =====  =========  ========  ========  =========  ========  ===  ================  ======
 
 A dash marks a figure that the run did not produce. Hold at SS on ideal
@@ -54,6 +81,14 @@ on extracted wires (runs 124, 125 and 127), hold at FF. Run 125's figures
 are on estimated wires, since extraction refused its shorts. Run 126 stopped
 at global route (GRT-0232, congestion too high); its area and cells are
 those of its placement.
+
+Runs 128 to 154 recovered area, hold buffers and setup margin for release
+1.1 (record 109). Their rows give the flow's figures on the extracted final
+database (setup at SS, hold at FF), or on global routes after repair for
+runs 128, 146 and 147, which were stopped there (146 and 147 with their
+overflow after repair). Area is the cell area of the top's own cells, taps,
+end caps, tiles and buffer macros. Runs 142, 144, 145 and 148 were also
+timed by the sign-off's slack checks, run 148 also by a whole sign-off, and run 154, release 1.1's layout, by the whole sign-off.
 
 Records
 =======
@@ -80,8 +115,10 @@ left out; ``make pictures`` draws it from the final DEF).
 - `106 <106-top-routed.rst>`_: top level routed to GDS, regions and their buffers, whole sign-off (runs 124 to 127).
 - `107 <107-top-worst-paths.rst>`_: top level, worst setup and hold paths at sign-off.
 - `108 <108-top-cell-growth.rst>`_: top level, cells added after synthesis, by kind.
+- `109 <109-top-recovery.rst>`_: top level, area, hold and margin recovered for release 1.1 (runs 128 to 154).
+- `110 <110-top-worst-paths.rst>`_: top level of release 1.1, worst setup and hold paths at sign-off.
 
-The routed top of run 127 is shown below (tiles and buffer macros named,
+The routed top of run 154 (release 1.1) is shown below (tiles and buffer macros named,
 cells coloured by unit, regions and keep-out drawn, wires left out;
 ``make pictures`` draws it from the final DEF).
 

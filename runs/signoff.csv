@@ -1,17 +1,17 @@
 name,figure,value
 wgu,bench_macs_per_cycle,256
-wgu,cell_area_um2,9383.08
+wgu,cell_area_um2,8991.3
 wgu,core_area_um2,91969
 wgu,die_area_um2,92625.2
 wgu,excepted_endpoints,0
 wgu,exceptions,1
-wgu,hold_slack_ns,0.007122
+wgu,hold_slack_ns,0.006116
 wgu,period_ns,0.941
-wgu,power_mw,154.672
-wgu,setup_slack_ns,0.011133
+wgu,power_mw,154.059
+wgu,setup_slack_ns,0.044105
 wgu,synth_cells,40799
 wgu,timed_endpoints,55663
-wgu,wire_length_um,838088
+wgu,wire_length_um,731591
 wgu_tile,bench_macs_per_cycle,256
 wgu_tile,cell_area_um2,2548.77
 wgu_tile,core_area_um2,4358.6
