@@ -13,12 +13,13 @@ as MX in the south row. The chip instantiates only ``wgu``. The tile's views
 are handed over as well, for the GDS merge and for flat timing across the
 hierarchy.
 
-These notes describe release 1.0 (commit 5951cc9), which is signed off at
-both levels by the installed ``signoff`` command, with its release bars
-passed. The state of each check, with the runs that gave it, is in the
-README. The figures in these notes come from the routed layouts of run 006
-(tile) and run 127 (top), rebuilt and signed off by ``make signoff`` on
-commit 5951cc9, unless a figure names another run.
+These notes describe release 1.1, whose commit and runs the README gives,
+signed off at both levels by the installed ``signoff`` command. Release 1.1
+keeps release 1.0's function, outline, pins and tiles, and recovers area,
+hold buffers and setup margin at the top (run records 109 and 110). The
+figures in these notes come from the routed layouts of run 006 (tile) and
+run 154 (top), signed off by the whole top run with ``--record`` on commit
+982f330, unless a figure names another run.
 
 2 Views
 =======
@@ -106,12 +107,12 @@ following table.
 Figure                             Drop                        Source
 =================================  ==========================  ===================
 Tile, worst drop                   1.08 mV VDD, 1.04 mV VSS    run 006, sign-off
-Top, worst drop of either rail     8.33 mV (1.19%)             run 127, sign-off
+Top, worst drop of either rail     7.38 mV (1.05%)             run 154, sign-off
 Summed at a tile's pins            2.67 mV (0.38%)             ``make checks``
 =================================  ==========================  ===================
 
-The worst point of the block is therefore 1.19% below its bumps, and a drop
-of up to 1.81% (12.7 mV) in the chip's grid and bumps keeps every point of
+The worst point of the block is therefore 1.05% below its bumps, and a drop
+of up to 1.95% (13.6 mV) in the chip's grid and bumps keeps every point of
 the block within the 3%. Each buffer macro counts as 3 mW, so the top's
 figures are estimates (Section 10).
 
@@ -136,15 +137,16 @@ block's ports with these figures, and the port arcs already contain them.
 =========  ===============  ===============
 Corner     ``clk`` (ps)     ``cfg_clk`` (ps)
 =========  ===============  ===============
-SS         349 to 448       417 to 451
-TT         257 to 330       299 to 323
-FF         204 to 262       231 to 250
+SS         361 to 439       407 to 440
+TT         263 to 324       295 to 323
+FF         206 to 259       230 to 254
 =========  ===============  ===============
 
 Inside the top the tree runs from the north pins down the channel between
 tiles 1 and 2 to the band, and along the band to the tiles, macros and
-registers. The port registers are reached at 420.5 ps on average at SS and
-232.9 ps at FF, and the port budgets of Section 7 count from there. In scan
+registers. The registers are reached at 402.0 ps on average at SS and
+226.6 ps at FF (the sign-off's clock check, run 154), and the port budgets
+of Section 7 count from there. In scan
 shift the tester drives both ports at 100 MHz.
 
 6 Resets
@@ -219,8 +221,8 @@ following table with the lengths of the final layouts.
 =========  =======  ============  =========  =====================================
 Chains     Clock    Flops each    Flops      Source
 =========  =======  ============  =========  =====================================
-0 to 11    clk      807           9,684      top, run 127
-12         cfg_clk  358           358        top, run 127
+0 to 11    clk      807           9,684      top, run 148
+12         cfg_clk  358           358        top, run 148
 13 to 44   clk      963 to 964    30,832     tile, run 006
 =========  =======  ============  =========  =====================================
 
@@ -280,7 +282,8 @@ estimates.
 * Every path into and out of the eight macros at SS and FF is timed on the
   TT tables, scaled by a 10% derate, with the TT setup and hold
   requirements (50 ps). The closest is hold into a macro input at FF,
-  +12.5 ps in the sign-off (run record 107). No port arc of the top's
+  +14.6 ps in the layout flow's timing of the final database of run 154
+  (run record 110; +12.5 ps in release 1.0's sign-off, record 107). No port arc of the top's
   Liberty views passes a macro.
 * The macros' power counts as 3 mW each, in the power figure and the static
   drop.

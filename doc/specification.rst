@@ -602,8 +602,8 @@ workload, is listed in the following table.
 Figure                             Drop                         Source
 =================================  ===========================  ===================
 Tile, worst drop                   1.08 mV VDD, 1.04 mV VSS     run 006, sign-off
-Top, worst drop of either rail     8.33 mV (1.19%)              run 127, sign-off
-Top, worst at a tile's pins        1.41 mV VDD, 1.62 mV VSS     run 127, sign-off
+Top, worst drop of either rail     7.38 mV (1.05%)              run 154, sign-off
+Top, worst at a tile's pins        1.41 mV VDD, 1.62 mV VSS     run 154, sign-off
 Summed at a tile's pins            2.67 mV (0.38%)              ``make checks``
 =================================  ===========================  ===================
 
@@ -763,9 +763,10 @@ wgu own, first synthesis       41,000 cells           41,652 cells, 11,035 flops
                                (82,000)               (run 101, RTL before the freeze)
 wgu own, synthesis of the                             40,799 cells, 10,042 flops
 frozen RTL                                            (run 127)
-wgu own, routed                                       68,578 cells, 60.8% of the core
+wgu own, routed                                       60,285 cells, 60.3% of the core
                                                       with tiles and macros, SLVT
-                                                      12.3% (run 127)
+                                                      14.1% (run 154, release 1.1;
+                                                      68,578 in run 127)
 =============================  =====================  ================================
 
 The estimates made before synthesis were 24,000 cells and about 3,000 flops
@@ -773,8 +774,9 @@ for the tile, and 18,000 cells and about 5,500 flops for the top's own logic
 (25,000 to 30,000 cells from the stage widths). The tile came out at about
 half of its estimate with a third more flops, and the top's own logic at
 more than twice its estimate, with some 10,000 flops. Placement, the clock
-tree and repair add some 28,000 cells of port, repair, clock and hold
-buffers to the top (run 127). Section 1 cites the tile's first synthesis
+tree and repair added some 28,000 cells of port, repair, clock and hold
+buffers to the top in release 1.0 (run 127), and add some 19,500 in release
+1.1 (run 154, run record 109). Section 1 cites the tile's first synthesis
 (12,980 cells, run 001). The sign-off judges the synthesis of the frozen
 RTL (12,890 cells, runs 005 and 006).
 

@@ -8,87 +8,95 @@ multiply-accumulates per cycle. It is hardened in ASAP7 at 1.0625 GHz
 (941 ps) as a feeder top `wgu` with eight buffer macros and eight identical
 tiles `wgu_tile`.
 
-<img src="runs/wgu.png" width="380" alt="Floorplan of the routed top (run 127): eight tiles and eight buffer macros named, cells coloured by unit, placement regions dashed, keep-out hatched">
+<img src="runs/wgu.png" width="380" alt="Floorplan of the routed top (run 154, release 1.1): eight tiles and eight buffer macros named, cells coloured by unit, placement regions dashed, keep-out hatched">
 
-The table gives every target of the specification against the measured
-result. Each figure names the run in `runs/runs.rst` that made it and the
-commit that the run was made on. Sign-off figures are at SS (setup) and FF
-(hold) with 5% OCV on extracted wires. Figures that depend on the buffer
-macro rest on its typical-only view and are estimates.
+The table gives every target of the specification, and release 1.1's own
+targets for the top, against the measured results of release 1.0 and
+release 1.1. Each figure names the run in `runs/runs.rst` that made it.
+Sign-off figures are at SS (setup) and FF (hold) with 5% OCV on extracted
+wires. Figures that depend on the buffer macro rest on its typical-only
+view and are estimates. The tile is the same in both releases.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | run 006, 5951cc9 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | run 127, 5951cc9 |
-| Clock, tile | 941 ps at SS | setup +38.8 ps at SS, hold +5.7 ps at FF | run 006, 5951cc9 |
-| Clock, top | 941 ps at SS | setup +11.1 ps at SS, hold +7.1 ps at FF | run 127, 5951cc9 |
-| Flat timing across the tile pins | met | setup +54.8 ps at SS, hold +27.5 ps at FF (both modes) | runs 006 and 127, `make checks` |
-| Flat timing, every path and inside a tile | met | every path +18.6 ps setup, +3.1 ps hold (an input port under the project's constraints); inside a tile +38.7 ps setup, +7.7 ps hold | runs 006 and 127, `make checks` on 525993d |
-| Clock skew, top | within the sign-off limits | 51.6 ps, port registers 28.1 ps, slew 46.9 ps | run 127 |
-| Buffer read to tile register | at most 14 cycles | 12 cycles | run 127, `make checks` |
-| Bench throughput | 256 per cycle | 256 multiply-accumulates per cycle | 5951cc9 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | 5951cc9 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%, top 100% and 80%; four survivors proven, one in part, three on reading (`signoff/pending`) | 5951cc9 |
-| Tile utilization | 58% after routing | 59.1% | run 006 |
-| SLVT share | at most 35% per level | tile 5.1%, top 12.3% | runs 006 and 127 |
-| Static drop | at most 3% per rail, levels summed | tile 0.15%, top 1.19%, summed at the tile pins 0.38% | runs 006 and 127, `make checks` |
-| Power, bench workload | none stated | tile 7.8 mW, top with tiles and macros 154.7 mW | runs 006 and 127 |
-| Cells, tile | planned 13,000, synthesis at most 26,000 | first synthesis 12,980 (run 001); frozen RTL 12,890 synthesized, 14,848 routed | run 006 |
-| Cells, top own | planned 41,000, synthesis at most 82,000 | first synthesis 41,652 (run 101); frozen RTL 40,799 synthesized, 68,578 routed | run 127 |
-| Scan chains | at most 1,000 flops each | 45 chains, 358 to 964 flops, each flushed by `make checks` | runs 006 and 127 |
-| Outline, tile | 1:2 | 46.656 x 93.420 um (4,358.6 um2) | run 006 |
-| Die, top | from the tile | 304.128 x 304.560 um (92,625.2 um2) | run 127 |
+| Target | Specification | Release 1.0 (5951cc9) | Release 1.1 | Runs |
+|---|---|---|---|---|
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | same tile; see Release 1.1 | 006 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | SIGNOFF PASS, 30 checks with `--record` on 982f330; see Release 1.1 | 127, 154 |
+| Clock, tile | 941 ps at SS | setup +38.8 ps at SS, hold +5.7 ps at FF | unchanged | 006 |
+| Clock, top | 941 ps at SS; release 1.1: setup at least +25 ps, hold at least +5 ps | setup +11.1 ps, hold +7.1 ps | setup +44.1 ps, hold +6.1 ps (met) | 127, 154 |
+| Flat timing, every path | met; release 1.1: setup at least +25 ps, hold at least +3 ps | setup +18.6 ps, hold +3.1 ps | setup +34.9 ps, hold +6.1 ps (met) | 127, 154, `make checks` |
+| Flat timing, inside a tile and across its pins | met | inside +38.7 / +7.7 ps, pins +54.8 / +27.5 ps | inside +38.7 / +7.7 ps, pins +129.1 / +16.4 ps | `make checks` |
+| Top's own cells, final database | release 1.1: at most 56,000 | 68,578 | 60,285 (missed; `signoff/pending`, record 109) | 127, 154 |
+| Top's own cell area | release 1.1: at most 8,400 um2 | 9,383.1 um2 | 8,991.3 um2 (missed; `signoff/pending`, record 109) | 127, 154 |
+| Power, bench workload | release 1.1: lower | 154.7 mW, the top's own 43.8 mW | 154.1 mW, the top's own 43.3 mW (met) | 127, 154 |
+| Clock skew, top | within the sign-off limits | port registers 28.1 ps | port registers 38.0 ps at SS (limit 47.05) | 127, 154 |
+| Buffer read to tile register | at most 14 cycles | 12 cycles | 12 cycles | `make checks` |
+| Bench throughput | 256 per cycle | 256 multiply-accumulates per cycle | same | -- |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | same RTL and bench | -- |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93.3% and 90%, top 100% and 80%; four survivors proven, one in part, three on reading (`signoff/pending`) | same | -- |
+| Tile utilization | 58% after routing | 59.1% | unchanged | 006 |
+| SLVT share | at most 35% per level | tile 5.1%, top 12.3% | tile 5.1%, top 14.1% | 006, 154 |
+| Static drop | at most 3% per rail, levels summed | tile 0.15%, top 1.19%, summed 0.38% | tile 0.15%, top 1.05%, summed 0.38% | 006, 154, `make checks` |
+| Cells, tile | planned 13,000, synthesis at most 26,000 | first synthesis 12,980 (run 001); frozen RTL 12,890 synthesized, 14,848 routed | unchanged | 006 |
+| Cells, top own, synthesis | planned 41,000, at most 82,000 | first synthesis 41,652 (run 101); frozen RTL 40,799 | unchanged | 101, 127 |
+| Scan chains | at most 1,000 flops each | 45 chains, 358 to 964 flops, each flushed | same chains, each flushed | `make checks` |
+| Outline, tile and die | 1:2; from the tile | 46.656 x 93.420 um; die 304.128 x 304.560 um | unchanged | 006, 154 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 5951cc9. It hands both levels to chip integration:
-their GDS, LEF, Liberty at three corners, netlists, parasitics and
-constraints, the specification and model, the pin orders and the
-integration notes. `make signoff` in a clean clone of 5951cc9 with an empty
-build folder, the lock compared, rebuilt both levels and their views in 68
-minutes and gave SIGNOFF PASS from the installed `signoff` command at both
-levels (tile 29 checks, top 31, the committed views compared with the
-rebuilt ones), and all ten own checks passed (`runs/make_signoff.txt`).
-The release bars (`signoff run --release`) then passed at both levels in
-the same clone (`runs/release_wgu_tile.txt`, `runs/release_wgu.txt`). The
-figures in the table are those of these runs. They equal the whole runs on
-the current limits with `--record`, the tile's on commit 57bb37f and the
-top's on commit 04522cb (`runs/signoff_wgu_tile.txt`,
-`runs/signoff_wgu.txt`). The RTL and the layouts are unchanged since
-commit 986a217.
+Release 1.1 is the commit tagged `release-1.1`. It keeps release 1.0's RTL,
+function, outline, pins and tiles, and recovers area, hold buffers and setup
+margin at the top (record 109): hold is repaired after the clock tree and on
+the extracted routed wires, not on global routes, where the clock estimate
+saw misses that the routed layout does not have; the placer's own buffers
+are not kept; the repairs aim at setup margins; the stream inputs' gates
+join the streams region; and clock clusters are smaller. The top's worst
+paths are in record 110. The whole top run with `--record` on commit
+982f330 gave SIGNOFF PASS with 30 checks (`runs/signoff_wgu.txt`), and
+`runs/signoff.csv` holds its figures. The tile's layout and views are
+unchanged, byte for byte, from release 1.0.
 
-Closed: RTL, bench, coverage and mutants in CI, with the reference model's
-hand-worked cases, the unit benches and the formal proofs (`make tests`);
-both levels routed to GDS with no router or DRC marker; setup and hold in
-both modes at every corner; clocks, port skew, static drop, power, LVS
-(metal and vias traced to pins, as the kit has no device deck), the levels
-check, flat timing across the hierarchy, the summed static drop, and the
-hand-off views with the sign-off's rebuilt check and the LEF check.
+Closed: every release 1.0 item below, on the new layout; setup, flat setup,
+hold and power targets of release 1.1.
 
 Open items and weaknesses:
 
+- The top's own cells (60,285 against 56,000) and cell area (8,991.3 um2
+  against 8,400 um2) miss release 1.1's targets. Record 109 gives the
+  attempts (no placer buffers kept, a longer wire bound, hold padding only
+  where it misses, a denser placement) and what limits them: design repair
+  at the placement puts 7,338 slew repeaters on the buffer macros' write
+  data and the tiles' operand pins. Both stand in `signoff/pending`.
+- The scan enable tree (685 cells) and the scan chain buffers (1,524) were
+  not reduced on their own; whether each is needed was not checked.
 - Eight mutants survive the bench (tile 20, 26, 97 and 105; top 93, 94, 99
   and 106), within the sign-off's bars, and stand in `signoff/pending`
   under the project's own keys. Formal proofs in `tests/formal` show that
   no allowed stimulus reveals 26, 105, 94 and 106, and prove 99 as far as
   the tiles' activation bus. The reasons for 20, 93 and 97, and for the
-  rest of 99, rest on reading alone. Mutant 20 shows at `m_res_tdata` while
-  `m_res_tvalid` is 0, where the interface specification gives the data no
-  meaning. The proofs start from a state of zeros.
+  rest of 99, rest on reading alone. The proofs start from a state of
+  zeros.
 - The buffer macro has a typical-only timing view and no GDS, so every
   figure that depends on it is an estimate. The closest is hold into a
-  macro input at FF, +12.5 ps. The chip must supply the memory's own views
-  (integration notes, Section 10).
+  macro input at FF, +14.6 ps in the layout flow's timing of run 154. The
+  chip must supply the memory's own views (integration notes, Section 10).
 - The kit's simulation model of the macro ORs a write into the old word, so
   benches that read macro data use the project's own model.
-- The top's margins are thin (+11.1 ps setup, +7.1 ps hold). Record 107
-  finds hold buffers on four worst setup paths that are not needed there,
-  and stream input gates left outside their region, and names the ECO to
-  try for each. The top's cells grow by 68% from synthesis to routing
-  (record 108), a finding for later area recovery.
 - The tile's Liberty views, with which the top was built and signed off,
   are timed on the layout flow's extraction, which gives about 12% more
   wire capacitance than the sign-off's.
+- No chip-level run exists, so no halo figure has been checked.
+
+To rebuild release 1.0, check out its commit and build it in an empty
+build folder: `git checkout 5951cc9 && make signoff`.
+
+## Release 1.0
+
+Release 1.0 is commit 5951cc9. `make signoff` in a clean clone of 5951cc9
+with an empty build folder, the lock compared, rebuilt both levels and
+their views in 68 minutes and gave SIGNOFF PASS at both levels (tile 29
+checks, top 31), and all ten own checks passed. The release bars
+(`signoff run --release`) then passed at both levels in the same clone.
+Those runs' excerpts are in the history of `runs/` at commit b67ac39.
 
 ## Views
 
