@@ -43,7 +43,15 @@ view and are estimates. The tile is the same in both releases.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`. It keeps release 1.0's RTL,
+Release 1.1 is commit 5ce91ec (tag `release-1.1`). `make signoff` in a
+clean clone of it with an empty build folder, the lock compared, rebuilt
+both levels and their views in 57 minutes and gave SIGNOFF PASS at both
+levels (tile 29 checks, top 31, the committed views compared with the
+rebuilt ones and the figures with `runs/signoff.csv`), and all ten own
+checks passed (`runs/make_signoff.txt`). The tile's release bars
+(`signoff run --release`) then passed in the same clone
+(`runs/release_wgu_tile.txt`); the top's are in `runs/release_wgu.txt`.
+The figures of release 1.1 in the table are those of these runs. It keeps release 1.0's RTL,
 function, outline, pins and tiles, and recovers area, hold buffers and setup
 margin at the top (record 109): hold is repaired after the clock tree and on
 the extracted routed wires, not on global routes, where the clock estimate
