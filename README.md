@@ -48,9 +48,11 @@ clean clone of it with an empty build folder, the lock compared, rebuilt
 both levels and their views in 57 minutes and gave SIGNOFF PASS at both
 levels (tile 29 checks, top 31, the committed views compared with the
 rebuilt ones and the figures with `runs/signoff.csv`), and all ten own
-checks passed (`runs/make_signoff.txt`). The tile's release bars
-(`signoff run --release`) then passed in the same clone
-(`runs/release_wgu_tile.txt`); the top's are in `runs/release_wgu.txt`.
+checks passed (`runs/make_signoff.txt`). The release bars
+(`signoff run --release`) then passed at both levels in the same clone:
+the tile's
+(`runs/release_wgu_tile.txt`), and the top's too (31 checks,
+`runs/release_wgu.txt`).
 The figures of release 1.1 in the table are those of these runs. It keeps release 1.0's RTL,
 function, outline, pins and tiles, and recovers area, hold buffers and setup
 margin at the top (record 109): hold is repaired after the clock tree and on
@@ -93,6 +95,12 @@ Open items and weaknesses:
   are timed on the layout flow's extraction, which gives about 12% more
   wire capacitance than the sign-off's.
 - No chip-level run exists, so no halo figure has been checked.
+- The flow's own timing reads the core reset's port paths about 13.5 ps
+  better than the sign-off, so the repair on extracted wires aims at 55 ps
+  (record 109).
+
+A dry run of `.ci/run` on release 1.1 in a fresh clone with an empty HOME
+exited 0 in 841 s.
 
 To rebuild release 1.0, check out its commit and build it in an empty
 build folder: `git checkout 5951cc9 && make signoff`.
