@@ -49,11 +49,10 @@ both levels and their views in 57 minutes and gave SIGNOFF PASS at both
 levels (tile 29 checks, top 31, the committed views compared with the
 rebuilt ones and the figures with `runs/signoff.csv`), and all ten own
 checks passed (`runs/make_signoff.txt`). The release bars
-(`signoff run --release`) then passed at both levels in the same clone:
-the tile's
-(`runs/release_wgu_tile.txt`), and the top's too (31 checks,
-`runs/release_wgu.txt`).
-The figures of release 1.1 in the table are those of these runs. It keeps release 1.0's RTL,
+(`signoff run --release`) then passed at both levels in the same clone,
+the tile's with 29 checks (`runs/release_wgu_tile.txt`) and the top's with
+31 (`runs/release_wgu.txt`). The figures of release 1.1 in the table are
+those of these runs. It keeps release 1.0's RTL,
 function, outline, pins and tiles, and recovers area, hold buffers and setup
 margin at the top (record 109): hold is repaired after the clock tree and on
 the extracted routed wires, not on global routes, where the clock estimate
