@@ -225,7 +225,7 @@ unless the table says otherwise, and unused bits read 0.
 ======  ==============  ======  =======================================================
 Offset  Name            Access  Fields
 ======  ==============  ======  =======================================================
-0x000   ID              RO      [31:0] 0x57475501
+0x000   ID              RO      [31:8] 0x574755, [7:0] REVISION 0x01
 0x004   STATUS          RO      [0] CORE_RESET (reset value 1), [1] QUEUE_FULL,
                                 [2] BUSY, [3] ACT_ARMED, [4] GRAD_ARMED
 0x008   CONTROL         WO      [0] START, write 1 to queue the staged job, reads 0
@@ -246,6 +246,10 @@ Offset  Name            Access  Fields
 +4k     SEEDk           RW      [15:0] seed of lane 2k, [31:16] seed of lane 2k + 1,
                                 k = 0 to 7
 ======  ==============  ======  =======================================================
+
+ID reads 0x57475501 in this release. REVISION comes from metal-programmable
+cells (Eisenach-WGU Specification, Section 11.4), so a revision made by a
+change in metal only reads another value there.
 
 The STATUS bits have the meanings given in the following table.
 

@@ -741,6 +741,56 @@ Level          Outline (um)                Area (um2)    Commit
 ``wgu``        304.128 x 304.560           92,625.2      eb0d5ae (run 127)
 =============  ==========================  ============  =================
 
+The one RTL change after the freeze is in release 1.2. The ID register's
+lowest byte, the revision (0x01), is made by eight metal-programmable bit
+cells in ``wgu_cfg_regs`` instead of a constant, so that a later change in
+metal only can set the revision (Section 11.4). The value read is
+unchanged.
+
+11.4 Spare and Revision Cells
+-----------------------------
+
+Both levels carry spare cells from release 1.2, so that a fix after the
+base layers are made needs a change in metal only. Spares stand in
+clusters. Each cluster holds the kinds that the control logic already uses,
+listed in the following table, and its own tie-low cell, which ties every
+gate input. Outputs stay open. The kit has no multiplexer cell, so a 2:1
+multiplexer is an AO22x1 with a spare inverter on its select.
+
+==========  =================  =====  ==========================================
+Kind        Cell               Count  Use
+==========  =================  =====  ==========================================
+inv1, inv2  INVx1, INVx2       1, 1   inverters of two drives
+buf2, buf4  BUFx2, BUFx4       1, 1   buffers of two drives
+nand2       NAND2x1            1      NAND2
+nor2        NOR2x1             1      NOR2
+ao21        AO21x1             1      AND-OR
+oa21        OA21x2             1      OR-AND
+xor2        XOR2x2             1      XOR
+ao22        AO22x1             1      2:1 multiplexer with an inverter
+dff         DFFHQNx1           1      D flip-flop on the clock of the logic
+                                      around the cluster
+tielo       TIELOx1            1      ties the cluster's inputs
+==========  =================  =====  ==========================================
+
+Every standard cell of a level has a spare of each kind within 30 um at the
+top and 20 um in the tile, measured between cell centres on the final
+database. The top's clusters cover every part of the core where cells can
+stand, and every unit's area holds at least one. The tile's clusters stand
+on a regular grid over its whole area. Spare gates are kept by every
+repair. Spare flops are left free, so that the clock tree builder takes
+them as sinks, and they sit in no scan chain. At the top a cluster beside
+``cfg_clk`` logic holds a second flop on ``cfg_clk``. Spares take at most 2%
+of a level's own cell area, and cell figures say whether they count
+spares. Top spares are named ``spare_top_*`` and tile spares
+``spare_tile_*``.
+
+The revision bits are eight pairs of a tie-high and a tie-low cell
+(``u_config.u_regs.g_revision[b].u_high`` and ``.u_low``), placed beside the
+configuration registers. The read logic takes each bit from the net of one
+cell of its pair, joined in the lowest metal layers, and the other cell stays
+open. A change of revision moves a bit's net to the other cell of its pair.
+
 12 Sizes and Budgets
 ====================
 
