@@ -328,6 +328,23 @@ module wgu_cfg_regs (
   end
 
   // --------------------------------------------------------------------------
+  // Revision bits
+  // --------------------------------------------------------------------------
+
+  // Each bit of the revision byte is a tie-high and tie-low pair that
+  // synthesis and layout keep, and the read takes the net of one of them, so
+  // that a change in metal only sets the revision.
+  logic [7:0] revision_high;
+  logic [7:0] revision_low;
+  logic [7:0] revision;
+
+  for (genvar b = 0; b < 8; b++) begin : g_revision
+    (* dont_touch *) TIEHIx1_ASAP7_75t_R u_high (.H(revision_high[b]));
+    (* dont_touch *) TIELOx1_ASAP7_75t_R u_low  (.L(revision_low[b]));
+    assign revision[b] = ID_VALUE[b] ? revision_high[b] : revision_low[b];
+  end
+
+  // --------------------------------------------------------------------------
   // Read channel
   // --------------------------------------------------------------------------
 
@@ -343,7 +360,7 @@ module wgu_cfg_regs (
   always_comb begin
     read_value = 32'd0;
     case (read_word)
-      WORD_ID:             read_value = ID_VALUE;
+      WORD_ID:             read_value = {ID_VALUE[31:8], revision};
       WORD_STATUS:         read_value = {27'd0, grad_armed, act_armed, busy, queue_view, core_reset_view};
       WORD_PASSES:         read_value = {16'd0, passes_m1};
       WORD_SIGNS:          read_value = {16'd0, signs};
