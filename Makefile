@@ -99,7 +99,7 @@ $(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan
 # Placement: scan chains, timing-driven placement, repair, checks
 # ----------------------------------------------------------------------------
 $(TILE)/stamps/place: $(TILE)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TILE)/2_floorplan.odb $(TILE_SDC) $(TILE_SETTINGS) $(addprefix flow/common/,setup.tcl place.tcl scan_stitch.tcl checks.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(TILE)/2_floorplan.odb $(TILE_SDC) $(TILE_SETTINGS) $(addprefix flow/common/,setup.tcl place.tcl scan_stitch.tcl spares.tcl checks.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl),$(LAYOUT_SETTINGS))
 
 $(TILE)/3_place.odb: $(TILE)/stamps/place
 	@mkdir -p $(TILE)/logs

@@ -22,7 +22,7 @@ final_db           = $(shell ls -t $(1)/[3-6]_*.odb 2>/dev/null | head -1)
 
 CHECK_TARGETS     := check-scan-tile check-scan-top check-reset-tile check-reset-top \
                      check-feeder-latency check-utilization check-slvt check-ir-sum \
-                     check-flat-timing check-lef
+                     check-flat-timing check-lef check-spares
 
 # $(call run_each,TARGETS,VERDICT,NOUN): makes every target, goes on past a
 # failure, and prints one verdict line for all of them
@@ -219,3 +219,27 @@ check-lef:
 	    > $(CHECKS)/lef.log 2>&1 || true
 	@cat $(CHECKS)/lef.log
 	@$(CHECK_VERDICT) $(CHECKS)/lef.log "LEF CHECK"
+
+# ----------------------------------------------------------------------------
+# Spare cells and revision bits on the final databases
+# ----------------------------------------------------------------------------
+# Every standard cell has a spare of each kind within 20 um in the tile and
+# 30 um at the top, and spares take at most 2% of the own cell area. The
+# revision pairs stand beside the configuration registers, each bit joined
+# on M1 to M3, and read the release's revision.
+SPARE_KINDS       := inv1,inv2,buf2,buf4,nand2,nor2,ao21,oa21,xor2,ao22
+SPARE_REVISION    ?= 0x01
+
+check-spares:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) checks/spare_check.py --def $(TILE)/6_final.def --lef $(LEF_FILES) \
+	    --prefix spare_tile --kinds $(SPARE_KINDS) --radius 20 --share 2 \
+	    --clusters $(CHECKS)/spares_wgu_tile.tsv > $(CHECKS)/spares_wgu_tile.log 2>&1 || true
+	@cat $(CHECKS)/spares_wgu_tile.log
+	$(PYTHON) checks/spare_check.py --def $(TOP)/6_final.def --lef $(TOP_LEF_FILES) \
+	    --prefix spare_top --kinds $(SPARE_KINDS) --radius 30 --share 2 \
+	    --revision u_config.u_regs.g_revision --revision-value $(SPARE_REVISION) \
+	    --revision-near u_config.u_regs. \
+	    --clusters $(CHECKS)/spares_wgu.tsv > $(CHECKS)/spares_wgu.log 2>&1 || true
+	@cat $(CHECKS)/spares_wgu.log
+	@$(CHECK_VERDICT) $(CHECKS)/spares_wgu_tile.log "SPARES" && $(CHECK_VERDICT) $(CHECKS)/spares_wgu.log "SPARES"

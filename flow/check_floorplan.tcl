@@ -188,7 +188,8 @@ if {$chains ne ""} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master]} { incr flops; continue }
         if {![[$inst getMaster] isSequential] || [string match ICG* $master]} continue
-        set excluded 0
+        # Spare flops sit in no chain
+        set excluded [string match ${spare_prefix}_* [$inst getName]]
         foreach pattern $scan_exclude {
             if {[string match $pattern [$inst getName]]} { set excluded 1 }
         }

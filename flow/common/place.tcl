@@ -21,6 +21,7 @@ source $::env(FLOW_COMMON)/scan_stitch.tcl
 # Placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
+source $::env(FLOW_COMMON)/spares.tcl
 estimate_parasitics -placement
 
 # Port buffers give the top a known drive and load at every pin.
@@ -69,8 +70,14 @@ write_def     $results/3_place.def
 write_verilog $results/3_place.v
 
 # Functional netlist for the equivalence check: the RTL ties the scan
-# outputs low, so they are taken off.
+# outputs low and has no spares, so both are taken off.
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
 }
+set spare_insts [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] ${spare_prefix}_*]
+set spare_nets  [lsearch -all -inline -glob [lmap net [$block getNets] { $net getName }] ${spare_prefix}_*]
+foreach name $spare_nets  { [$block findNet $name] setDoNotTouch 0 }
+foreach name $spare_insts { [$block findInst $name] setDoNotTouch 0 }
+foreach name $spare_insts { odb::dbInst_destroy [$block findInst $name] }
+foreach name $spare_nets  { odb::dbNet_destroy [$block findNet $name] }
 write_verilog $results/3_place_functional.v

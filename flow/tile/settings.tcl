@@ -53,6 +53,24 @@ set scan_exclude       {}
 set place_density      0.70
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A cluster of the control logic's kinds and a flop on clk, tied by its own
+# tie-low cell, at each point of a 3 x 4 grid. A grid point is at most
+# 14.0 um from any place in the core, which leaves room under the 20 um
+# bound for the spread of a cluster.
+set spare_prefix       spare_tile
+set spare_main_clock   clk
+set spare_grid         {3 4}
+set spare_kinds {
+  inv1  INVx1_ASAP7_75t_R    inv2  INVx2_ASAP7_75t_R
+  buf2  BUFx2_ASAP7_75t_R    buf4  BUFx4_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R  nor2  NOR2x1_ASAP7_75t_R
+  ao21  AO21x1_ASAP7_75t_R   oa21  OA21x2_ASAP7_75t_R
+  xor2  XOR2x2_ASAP7_75t_R   ao22  AO22x1_ASAP7_75t_R
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The clock pin slew must stay under 60 ps at the typical corner, so the

@@ -26,6 +26,7 @@ source $::env(FLOW_COMMON)/scan_stitch.tcl
 # kept at least 12,175 cells in release 1.0 (record 108). The repairs below
 # and after the tree buffer what the timing then needs (record 109).
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+source $::env(FLOW_COMMON)/spares.tcl
 estimate_parasitics -placement
 
 # Nets cross the macro band and the tiles, where no buffer can stand, and

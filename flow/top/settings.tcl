@@ -116,6 +116,30 @@ set repair_max_wire  80
 set area_per_period  20
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters of the control logic's kinds start on a 36 um lattice, each point
+# moved onto the nearest free row; every unit then gets one among its own
+# cells, and each place farther than 25 um from a cluster gets another. The
+# 5 um under the 30 um bound is for legalization and a cluster's spread. A
+# cluster holds a flop on each clock whose flops lie within 30 um.
+set spare_prefix       spare_top
+set spare_main_clock   clk
+set spare_pitch        36.0
+set spare_cover        25.0
+set spare_units        {u_config.* u_result_collect.* u_act_stream.* u_grad_stream.*
+                        u_act_buffer.* u_grad_buffer.* u_act_pipe.* u_grad_pipe.*
+                        g_column*0*.* g_column*1*.* g_column*2*.* g_column*3*.*}
+set spare_keep         {u_config.u_regs.g_revision*}
+set spare_kinds {
+  inv1  INVx1_ASAP7_75t_R    inv2  INVx2_ASAP7_75t_R
+  buf2  BUFx2_ASAP7_75t_R    buf4  BUFx4_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R  nor2  NOR2x1_ASAP7_75t_R
+  ao21  AO21x1_ASAP7_75t_R   oa21  OA21x2_ASAP7_75t_R
+  xor2  XOR2x2_ASAP7_75t_R   ao22  AO22x1_ASAP7_75t_R
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Slew is aimed below the 60 ps limit at typical, because the tree is built

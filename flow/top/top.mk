@@ -84,7 +84,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 # Scan chains, timing-driven placement, repair
 # ----------------------------------------------------------------------------
 $(TOP)/stamps/place: $(TOP)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/common/setup.tcl flow/common/regions.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl $(FLOW_HOOKS)/top/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
+	$(call content_stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/common/setup.tcl flow/common/regions.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl $(FLOW_HOOKS)/top/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	@mkdir -p $(TOP)/logs
