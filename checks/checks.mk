@@ -226,7 +226,8 @@ check-lef:
 # Every standard cell has a spare of each kind within 20 um in the tile and
 # 30 um at the top, and spares take at most 2% of the own cell area. The
 # revision pairs stand beside the configuration registers, each bit joined
-# on M1 to M3, and read the release's revision.
+# on the four lowest metals (M1 to M4 of nine; the router takes M4 to reach
+# some pins in the configuration region), and read the release's revision.
 SPARE_KINDS       := inv1,inv2,buf2,buf4,nand2,nor2,ao21,oa21,xor2,ao22
 SPARE_REVISION    ?= 0x01
 
@@ -239,7 +240,7 @@ check-spares:
 	$(PYTHON) checks/spare_check.py --def $(TOP)/6_final.def --lef $(TOP_LEF_FILES) \
 	    --prefix spare_top --kinds $(SPARE_KINDS) --radius 30 --share 2 \
 	    --revision u_config.u_regs.g_revision --revision-value $(SPARE_REVISION) \
-	    --revision-near u_config.u_regs. \
+	    --revision-near u_config.u_regs. --revision-layers M1,M2,M3,M4 \
 	    --clusters $(CHECKS)/spares_wgu.tsv > $(CHECKS)/spares_wgu.log 2>&1 || true
 	@cat $(CHECKS)/spares_wgu.log
 	@$(CHECK_VERDICT) $(CHECKS)/spares_wgu_tile.log "SPARES" && $(CHECK_VERDICT) $(CHECKS)/spares_wgu.log "SPARES"

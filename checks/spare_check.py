@@ -284,6 +284,11 @@ def main():
                 continue
             high_net = pin_net.get((high, "H"))
             low_net = pin_net.get((low, "L"))
+            # A net with the cell's pin alone is open
+            if high_net is not None and len(nets[high_net][0]) < 2:
+                high_net = None
+            if low_net is not None and len(nets[low_net][0]) < 2:
+                low_net = None
             if (high_net is None) == (low_net is None):
                 faults.append(f"revision bit {bit}: not exactly one cell of the pair drives a net")
                 continue

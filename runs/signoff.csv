@@ -13,15 +13,15 @@ wgu,synth_cells,40799
 wgu,timed_endpoints,55663
 wgu,wire_length_um,731591
 wgu_tile,bench_macs_per_cycle,256
-wgu_tile,cell_area_um2,2548.77
+wgu_tile,cell_area_um2,2589.09
 wgu_tile,core_area_um2,4358.6
 wgu_tile,die_area_um2,4358.6
 wgu_tile,excepted_endpoints,0
 wgu_tile,exceptions,2
-wgu_tile,hold_slack_ns,0.00566
+wgu_tile,hold_slack_ns,0.007747
 wgu_tile,period_ns,0.941
-wgu_tile,power_mw,7.81375
-wgu_tile,setup_slack_ns,0.038776
+wgu_tile,power_mw,7.95173
+wgu_tile,setup_slack_ns,0.031686
 wgu_tile,synth_cells,12890
 wgu_tile,timed_endpoints,15560
-wgu_tile,wire_length_um,66140
+wgu_tile,wire_length_um,66684

@@ -24,6 +24,7 @@ OTHER = ("other logic", 0xd0d0d0)
 
 UNITS = {
     "wgu": [
+        ("spare cells",              0xff0000, r"spare_top_"),
         ("activation stream",        0xd94801, r"u_act_stream\."),
         ("gradient stream",          0xfdae6b, r"u_grad_stream\."),
         ("activation buffer control", 0x238b45, r"u_act_buffer\."),
@@ -36,6 +37,7 @@ UNITS = {
         ("column repeaters",         0xd4c21a, r"g_column\[\d+\]\."),
     ],
     "wgu_tile": [
+        ("spare cells",              0xff0000, r"spare_tile_"),
         ("column 0 multiplier tree", 0x2166ac, r"column\[0\]\.u_column\."),
         ("column 1 multiplier tree", 0x92c5de, r"column\[1\]\.u_column\."),
         ("column 0 accumulator",     0x238b45, r"column\[0\]\.u_accum\."),

@@ -260,8 +260,8 @@ foreach object $kept { $object setDoNotTouch 1 }
 # ----------------------------------------------------------------------------
 # Kept cells of the logic
 # ----------------------------------------------------------------------------
-# An open cell of a revision pair stands beside its twin, whose net the
-# placer pulled to the read logic.
+# An open cell of a revision pair (its net, if any, has no load) stands
+# beside its twin, whose net the placer pulled to the read logic.
 set kept_cells 0
 if {[info exists spare_keep]} {
   foreach pattern $spare_keep {
@@ -288,7 +288,9 @@ if {[info exists spare_keep]} {
     foreach inst $insts {
       set used 0
       foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { set used 1 }
       }
       if {$used} { lappend driving $inst } else { lappend open $inst }
     }

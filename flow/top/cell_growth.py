@@ -213,6 +213,8 @@ BLOCKS = {"fakeram_256x128", "wgu_tile"}
 def apart(name, master):
     if master in BLOCKS:
         return "block"
+    if name.startswith("spare_top_"):
+        return "spare"
     if master.startswith("FILLER"):
         return "fill"
     if master.startswith("DECAP"):
