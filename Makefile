@@ -293,6 +293,11 @@ include checks/checks.mk
 include tests/tests.mk
 
 # ============================================================================
+# Metal-only trials on copies of the released levels
+# ============================================================================
+include flow/trials.mk
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # Run with make -k -j3, so that one failure does not hide the others and the
