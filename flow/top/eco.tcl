@@ -18,6 +18,23 @@ report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_setu
 report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/eco_hold_before.txt
 
 # ----------------------------------------------------------------------------
+# Port registers' clocks
+# ----------------------------------------------------------------------------
+# As after the tree (cts.tcl), on extracted wires: a port register still
+# far from the port registers' mean arrival is moved to a nearby leaf close
+# to it, before the repair, so that the repair sees its new clock. Both
+# leaves are routed again.
+source $flow_top/port_clock.tcl
+global_route -start_incremental
+set port_clock_nets [even_port_clocks $port_skew_aim $port_leaf_window $port_move_radius $port_leaf_capacity \
+  $reports/eco_port_clock.txt]
+foreach net $port_clock_nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "port clocks: [llength $port_clock_nets] leaf nets changed"
+
+# ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 # Fill is taken out first, so that new cells find rows, and laid again after.

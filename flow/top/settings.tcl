@@ -190,3 +190,12 @@ set eco_rounds         4
 # left +17.4 ps at sign-off). The repair meets the higher aim by sizing.
 set eco_setup_margin   55
 set eco_hold_margin    7
+# Port registers are kept within 35 ps of their mean clock arrival, against
+# the sign-off's bound of 47.05 ps: one farther is moved to a leaf within
+# 40 um whose registers are reached within 28 ps of that mean, at most four
+# to a leaf, the one closest to its own arrival. Two port registers on
+# leaves of the gradient pipeline were 67 ps late (record 111).
+set port_skew_aim      35
+set port_leaf_window   28
+set port_move_radius   40
+set port_leaf_capacity 4

@@ -101,11 +101,12 @@ TOP_LATE_SETTINGS := $(TOP_SETTINGS) flow/common/setup.tcl flow/common/regions.t
                      flow/top/clock_report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl $(FLOW_HOOKS)/top/*.tcl)
 TOP_LATE_VIEWS     = $(TOP_LEF_FILES) $(TOP_LIB_FILES) $(TOP_FAST_LIBS) $(CELL_DONT_USE)
 
-# $(call top_stage,STAGE,SOURCE,SCRIPT) gives the stamp and the rule of a
-# stage that reads the database SOURCE and writes STAGE.odb.
+# $(call top_stage,STAGE,SOURCE,SCRIPT[,FILES]) gives the stamp and the rule
+# of a stage that reads the database SOURCE and writes STAGE.odb; FILES are
+# further scripts that only this stage sources.
 define top_stage
 $(TOP)/stamps/$(1): $(TOP)/$(2).odb $$(TILE_VIEW_LIB) $$(TILE_VIEW_FAST) $$(TILE_VIEW_TYP) FORCE
-	$$(call content_stamp,$(TOP)/$(2).odb $$(TOP_SDC) $$(TOP_LATE_SETTINGS) flow/top/$(3) $$(TILE_VIEW_LIB) $$(TILE_VIEW_FAST),$$(TOP_LATE_VIEWS))
+	$$(call content_stamp,$(TOP)/$(2).odb $$(TOP_SDC) $$(TOP_LATE_SETTINGS) flow/top/$(3) $(4) $$(TILE_VIEW_LIB) $$(TILE_VIEW_FAST),$$(TOP_LATE_VIEWS))
 
 $(TOP)/$(1).odb: $(TOP)/stamps/$(1)
 	@mkdir -p $(TOP)/logs
@@ -117,7 +118,7 @@ endef
 $(eval $(call top_stage,4_cts,3_place,cts.tcl))
 $(eval $(call top_stage,5_1_grt,4_cts,grt.tcl))
 $(eval $(call top_stage,5_2_route,5_1_grt,route.tcl))
-$(eval $(call top_stage,5_3_eco,5_2_route,eco.tcl))
+$(eval $(call top_stage,5_3_eco,5_2_route,eco.tcl,flow/top/port_clock.tcl))
 $(eval $(call top_stage,6_final,5_3_eco,final.tcl))
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/wgu.lef: $(TOP)/6_final.odb ;
