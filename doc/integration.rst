@@ -13,13 +13,16 @@ as MX in the south row. The chip instantiates only ``wgu``. The tile's views
 are handed over as well, for the GDS merge and for flat timing across the
 hierarchy.
 
-These notes describe release 1.1, whose commit and runs the README gives,
-signed off at both levels by the installed ``signoff`` command. Release 1.1
-keeps release 1.0's function, outline, pins and tiles, and recovers area,
-hold buffers and setup margin at the top (run records 109 and 110). The
-figures in these notes come from the routed layouts of run 006 (tile) and
-run 154 (top), signed off by the whole top run with ``--record`` on commit
-982f330, unless a figure names another run.
+These notes describe release 1.2, whose commit and runs the README gives,
+signed off at both levels by the installed ``signoff`` command. Release 1.2
+keeps release 1.1's function, outline, pins, pin order and floorplan boxes,
+and adds spare cells at both levels, eight metal-programmable revision bits
+at the top and a metal-only change procedure (Section 10, run records 111
+and 112). The figures in these notes come from the routed layouts of run
+007 (tile) and run 155 (top), signed off by whole runs with ``--record``
+(the tile's on commit cb28635, the top's on the files of commit bbcc3c5), unless a
+figure names another run. Where a figure moved from release 1.1 (run 006,
+run 154), the earlier value and the cause are given.
 
 2 Views
 =======
@@ -106,15 +109,15 @@ following table.
 =================================  ==========================  ===================
 Figure                             Drop                        Source
 =================================  ==========================  ===================
-Tile, worst drop                   1.08 mV VDD, 1.04 mV VSS    run 006, sign-off
-Top, worst drop of either rail     7.38 mV (1.05%)             run 154, sign-off
-Summed at a tile's pins            2.67 mV (0.38%)             ``make checks``
+Tile, worst drop                   1.10 mV VDD, 1.04 mV VSS    run 007, sign-off
+Top, worst drop of either rail     7.20 mV (1.03%)             run 155, sign-off
+Summed at a tile's pins            2.70 mV (0.39%)             ``make checks``
 =================================  ==========================  ===================
 
-The worst point of the block is therefore 1.05% below its bumps, and a drop
-of up to 1.95% (13.6 mV) in the chip's grid and bumps keeps every point of
+The worst point of the block is therefore 1.03% below its bumps, and a drop
+of up to 1.97% (13.8 mV) in the chip's grid and bumps keeps every point of
 the block within the 3%. Each buffer macro counts as 3 mW, so the top's
-figures are estimates (Section 10).
+figures are estimates (Section 11).
 
 5 Clocks
 ========
@@ -137,15 +140,24 @@ block's ports with these figures, and the port arcs already contain them.
 =========  ===============  ===============
 Corner     ``clk`` (ps)     ``cfg_clk`` (ps)
 =========  ===============  ===============
-SS         361 to 439       407 to 440
-TT         263 to 324       295 to 323
-FF         206 to 259       230 to 254
+SS         367 to 499       415 to 448
+TT         271 to 391       300 to 325
+FF         214 to 322       233 to 253
 =========  ===============  ===============
+
+The latest ``clk`` sinks moved from 439 ps at SS in release 1.1 (run 154)
+to 499 ps in run 155: the tree of release 1.2 reaches the gradient
+pipeline's leaves about 65 ps after the registers' mean, within the tree's
+skew bound of 70 ps and the sign-off's clock checks. The spare cells,
+placed before the tree, changed where the tree builder clustered those
+registers (run record 111). Port registers are kept within 35 ps of their
+mean arrival by the routed repair stage.
 
 Inside the top the tree runs from the north pins down the channel between
 tiles 1 and 2 to the band, and along the band to the tiles, macros and
-registers. The registers are reached at 402.0 ps on average at SS and
-226.6 ps at FF (the sign-off's clock check, run 154), and the port budgets
+registers. The registers are reached at 416.4 ps on average at SS and
+242.8 ps at FF (the sign-off's clock check, run 155; 402.0 and 226.6 ps in
+run 154, with the later leaves of Section 5's table), and the port budgets
 of Section 7 count from there. In scan
 shift the tester drives both ports at 100 MHz.
 
@@ -221,9 +233,9 @@ following table with the lengths of the final layouts.
 =========  =======  ============  =========  =====================================
 Chains     Clock    Flops each    Flops      Source
 =========  =======  ============  =========  =====================================
-0 to 11    clk      807           9,684      top, run 148
-12         cfg_clk  358           358        top, run 148
-13 to 44   clk      963 to 964    30,832     tile, run 006
+0 to 11    clk      807           9,684      top, run 155
+12         cfg_clk  358           358        top, run 155
+13 to 44   clk      963 to 964    30,832     tile, run 007
 =========  =======  ============  =========  =====================================
 
 Chain 13 + 4t + c is chain c of tile t. The longest chain has 964 flops, so
@@ -272,7 +284,120 @@ multiple of 0.576 um, so that the pins of every copy lie on the top's M3, M5
 and M7 tracks. The supply pins are the tile's M6 straps, and the ends of its
 M1 and M2 rails at the west and east edges.
 
-10 Estimates and Open Items
+10 Spare Cells, Revision Cells and Metal-Only Changes
+=====================================================
+
+From release 1.2 both levels carry spare cells and the top carries a
+metal-programmable revision, so that a fix after the base layers are made
+needs a change in metal only (Eisenach-WGU Specification, Section 11.4).
+The figures of this section come from the final databases of run 007
+(tile) and run 155 (top), read by ``checks/spare_check.py``
+(``make check-spares``).
+
+10.1 Spare Cells
+----------------
+
+Spares stand in clusters. Each cluster holds one cell of each kind in the
+following table and its own TIELOx1, which ties every gate input of the
+cluster. Outputs are open. The spare flops are DFFHQNx1 with D tied low and
+the clock pin on the clock tree of the logic around the cluster; they are
+in no scan chain. Spare gates carry dont_touch, so no repair sizes, moves or
+removes them. The flops carry none, since the clock tree builder must take
+them as sinks, and every one reaches the final database. The kit has no
+multiplexer cell: a 2:1 multiplexer is made of the AO22x1 and the INVx1.
+
+==========  ===================  =======================  ========================
+Kind        Cell                 Tile (``spare_tile_``)   Top (``spare_top_``)
+==========  ===================  =======================  ========================
+inv1        INVx1                12                       78
+inv2        INVx2                12                       78
+buf2        BUFx2                12                       78
+buf4        BUFx4                12                       78
+nand2       NAND2x1              12                       78
+nor2        NOR2x1               12                       78
+ao21        AO21x1               12                       78
+oa21        OA21x2               12                       78
+xor2        XOR2x2               12                       78
+ao22        AO22x1               12                       78
+dff         DFFHQNx1 on clk      12                       78
+dff_cfg     DFFHQNx1 on cfg_clk  --                       7
+tielo       TIELOx1              12                       78
+All                              144 (15.22 um2)          943 (100.98 um2)
+==========  ===================  =======================  ========================
+
+Spare area is 0.59% of the tile's own cell area (2,573.9 um2 without
+spares) and 1.12% of the top's (9,002.9 um2 without spares). Every standard cell of the tile has a spare of each
+kind within 14.7 um (the limit is 20 um), and every standard cell of the
+top within 25.5 um (limit 30 um), between cell centres.
+
+Instances are named ``spare_tile_cNN_KIND`` and ``spare_top_cNNN_KIND``,
+the cluster's tie cell ``..._tielo`` and its tie net ``..._tie``. The
+tile's 12 clusters stand on a grid of 3 columns and 4 rows over its whole
+area. The top's 78 clusters cover every part of the core where cells can
+stand, on a pitch of about 36 um, and stand in or beside every unit's area,
+as listed in the following table. ``build/checks/spares_wgu.tsv`` and
+``spares_wgu_tile.tsv`` give each cluster's centre.
+
+==================================================  ========  ====================
+Place (top)                                         Clusters  Flop on ``cfg_clk``
+==================================================  ========  ====================
+Configuration and AXI4-Lite, north-east             9         7
+Stream strip of the band, west                      2         --
+Activation buffer macro pairs and their control     4         --
+Feeder pipelines, middle of the band                4         --
+Gradient buffer macro pairs and their control       4         --
+Result collector strip, east                        4         --
+Channels of the north tile row, west margin         17        --
+Channels of the south tile row, west margin         16        --
+Channel between north row and band                  7         --
+Channel between south row and band                  4         --
+South-east, east of tile 7, beside the keep-out     7         --
+==================================================  ========  ====================
+
+10.2 Revision Cells
+-------------------
+
+The ID register reads 0x57475501. Its lowest byte, the revision, comes from
+eight pairs of a TIEHIx1 and a TIELOx1,
+``u_config.u_regs.g_revision[b].u_high`` and ``.u_low`` (b = 0 to 7),
+placed 0.16 to 0.91 um apart and within 0.6 um of the configuration
+registers. Each bit's net joins the read logic to the cell of its pair that
+gives the bit's value (bit 0 to the tie-high cell, bits 1 to 7 to the
+tie-low cells); the other cell stays open. The nets lie on M1 to M4.
+Synthesis and layout keep all sixteen cells and the bits' nets
+(dont_touch).
+
+10.3 Metal-Only Change Procedure
+--------------------------------
+
+A change is written as a patch file of edits: a net created, a pin
+disconnected, a pin connected to a net or to the net on another pin, the
+driver of a net replaced (a revision bit moves to the other cell of its
+pair), and a spare of a kind taken nearest to a named cell. The stage
+``flow/common/metal_eco.tcl`` applies the patch to a copy of the released
+routed database, lifts and sets again the spares' dont_touch, removes the
+wires of the touched nets only, routes them again, and stops if any cell or
+fill cell has been added, removed, moved or resized, or if the router leaves
+a marker. It writes the final database, DEF, netlist, parasitics, GDS and
+views in its own folder. A functional change starts from the changed RTL:
+it is synthesized, ``flow/common/cone_diff.py`` names the registers whose
+next state changed and the cone to rebuild, and the patch maps that cone
+onto spares. ``flow/common/def_diff.py`` then compares the DEF with the
+release's and fails on any change of a component, pin or supply wire.
+
+The layers that such a change may alter are the routing layers of signals
+and their vias: M2 to M6 and V1 to V5 in the tile, and M2 to M7 and V1 to
+V6 at the top. M1, the cells, the fill, the supply straps (M8 and M9 at the
+top, the tile's M5 and M6 straps) and the pins stay as released. The trials
+of release 1.2 (run record 112) changed M2 to M6 in the tile and M2 to M7
+at the top, with the vias between. A revision change alone moves a bit's
+net to the other cell of its pair within the configuration block and
+changed M2 to M4 and their vias in the trial. The sign-off judges each
+change with a ``[frozen]`` section whose start is the released DEF and
+whose keep holds base_layers, pins, pin_order and outline, and with
+equivalence against the changed RTL's netlist.
+
+11 Estimates and Open Items
 ===========================
 
 The kit's buffer macro (``fakeram_256x128``) has one Liberty view at TT, a
@@ -282,8 +407,9 @@ estimates.
 * Every path into and out of the eight macros at SS and FF is timed on the
   TT tables, scaled by a 10% derate, with the TT setup and hold
   requirements (50 ps). The closest is hold into a macro input at FF,
-  +14.6 ps in the layout flow's timing of the final database of run 154
-  (run record 110; +12.5 ps in release 1.0's sign-off, record 107). No port arc of the top's
+  +14.5 ps in the layout flow's timing of the final database of run 155
+  (+14.6 ps in run 154, record 110; +12.5 ps in release 1.0's sign-off,
+  record 107). No port arc of the top's
   Liberty views passes a macro.
 * The macros' power counts as 3 mW each, in the power figure and the static
   drop.

@@ -808,15 +808,23 @@ wgu_tile, first synthesis      13,000 cells           12,980 cells, 3,864 flops
 wgu_tile, synthesis of the                            12,890 cells, 3,854 flops
 frozen RTL                                            (runs 005 and 006)
 wgu_tile, routed                                      14,848 cells, 59.1%, SLVT 5.1%
-                                                      (run 006)
+                                                      (run 006, release 1.1)
+wgu_tile, routed with spares                          15,187 cells with 144 spares,
+                                                      15,043 without, 60.0%, SLVT
+                                                      6.5% (run 007, release 1.2)
 wgu own, first synthesis       41,000 cells           41,652 cells, 11,035 flops
                                (82,000)               (run 101, RTL before the freeze)
 wgu own, synthesis of the                             40,799 cells, 10,042 flops
-frozen RTL                                            (run 127)
+frozen RTL                                            (run 127); 40,781 cells with
+                                                      the revision cells (run 155)
 wgu own, routed                                       60,285 cells, 60.3% of the core
                                                       with tiles and macros, SLVT
                                                       14.1% (run 154, release 1.1;
                                                       68,578 in run 127)
+wgu own, routed with spares                           63,961 cells with 943 spares,
+                                                      63,018 without, 60.5% of the
+                                                      core, SLVT 9.3% (run 155,
+                                                      release 1.2)
 =============================  =====================  ================================
 
 The estimates made before synthesis were 24,000 cells and about 3,000 flops
@@ -825,8 +833,10 @@ for the tile, and 18,000 cells and about 5,500 flops for the top's own logic
 half of its estimate with a third more flops, and the top's own logic at
 more than twice its estimate, with some 10,000 flops. Placement, the clock
 tree and repair added some 28,000 cells of port, repair, clock and hold
-buffers to the top in release 1.0 (run 127), and add some 19,500 in release
-1.1 (run 154, run record 109). Section 1 cites the tile's first synthesis
+buffers to the top in release 1.0 (run 127), some 19,500 in release
+1.1 (run 154, run record 109) and some 22,200 in release 1.2 (run 155, run
+record 111), spares not counted. Spares take 0.59% of the tile's own cell
+area and 1.12% of the top's (Section 11.4). Section 1 cites the tile's first synthesis
 (12,980 cells, run 001). The sign-off judges the synthesis of the frozen
 RTL (12,890 cells, runs 005 and 006).
 

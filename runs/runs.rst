@@ -19,6 +19,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2, 
 004  tile   tree       +34.4     0         +7.9       --        --   2505, 54%         14,312
 005  tile   sign-off   +34.3     0         +7.8       0         0    2532, 54%         14,671
 006  tile   sign-off   +38.8     0         +5.7       0         0    2549, 59%         14,848
+007  tile   sign-off   +31.7     0         +7.7       0         0    2589, 60%         15,187
 101  top    placement  -26.8     -55.9     +24.6      --        --   58,859, 63%       66,799
 102  top    placement  +16.2     0         +21.8      2,993     --   58,814, 63%       66,031
 103  top    placement  -6.5      -8.9      +23.0      2,656     --   58,921, 63%       67,739
@@ -67,6 +68,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2, 
 152  top    final      +44.4     0         +7.1       --        0    55,502, 60%       60,283
 153  top    final      +48.3     0         +7.1       --        0    55,502, 60%       60,283
 154  top    final      +59.2     0         +7.1       --        0    55,503, 60%       60,285
+155  top    final      +49.0     0         +7.0       --        0    55,615, 60%       63,961
 ===  =====  =========  ========  ========  =========  ========  ===  ================  ======
 
 A dash marks a figure that the run did not produce. Hold at SS on ideal
@@ -90,6 +92,13 @@ overflow after repair). Area is the cell area of the top's own cells, taps,
 end caps, tiles and buffer macros. Runs 142, 144, 145 and 148 were also
 timed by the sign-off's slack checks, run 148 also by a whole sign-off, and run 154, release 1.1's layout, by the whole sign-off.
 
+Runs 007 and 155 are release 1.2's layouts, with spare cells at both levels
+and the revision cells at the top (record 111); their cell counts include
+the spares (144 in the tile, 943 at the top). Run 007's timing is the
+sign-off's, run 155's the flow's on the extracted final database; both were
+also signed off by whole runs. The metal-only trials on copies of them are
+in record 112.
+
 Records
 =======
 
@@ -102,8 +111,8 @@ Records
 - `007 <007-own-checks-seen-failing.rst>`_: the own checks seen to fail.
 - `008 <008-tile-worst-paths.rst>`_: tile, worst setup and hold paths at sign-off.
 
-The routed tile of run 006 is shown below (cells coloured by unit, wires
-left out; ``make pictures`` draws it from the final DEF).
+The routed tile of run 007 (release 1.2) is shown below (cells coloured by
+unit, spare cells red, wires left out; ``make pictures`` draws it from the final DEF).
 
 .. image:: wgu_tile.png
 
@@ -117,9 +126,11 @@ left out; ``make pictures`` draws it from the final DEF).
 - `108 <108-top-cell-growth.rst>`_: top level, cells added after synthesis, by kind.
 - `109 <109-top-recovery.rst>`_: top level, area, hold and margin recovered for release 1.1 (runs 128 to 154).
 - `110 <110-top-worst-paths.rst>`_: top level of release 1.1, worst setup and hold paths at sign-off.
+- `111 <111-spares-and-revision.rst>`_: release 1.2, spare cells, revision cells and port-register clocks (runs 007 and 155).
+- `112 <112-metal-only-trials.rst>`_: release 1.2, metal-only change stage tried at both levels.
 
-The routed top of run 154 (release 1.1) is shown below (tiles and buffer macros named,
-cells coloured by unit, regions and keep-out drawn, wires left out;
+The routed top of run 155 (release 1.2) is shown below (tiles and buffer macros named,
+cells coloured by unit, spare cells red, regions and keep-out drawn, wires left out;
 ``make pictures`` draws it from the final DEF).
 
 .. image:: wgu.png

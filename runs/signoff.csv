@@ -1,17 +1,17 @@
 name,figure,value
 wgu,bench_macs_per_cycle,256
-wgu,cell_area_um2,8991.3
+wgu,cell_area_um2,9103.87
 wgu,core_area_um2,91969
 wgu,die_area_um2,92625.2
 wgu,excepted_endpoints,0
 wgu,exceptions,1
-wgu,hold_slack_ns,0.006116
+wgu,hold_slack_ns,0.005888
 wgu,period_ns,0.941
-wgu,power_mw,154.059
-wgu,setup_slack_ns,0.044105
-wgu,synth_cells,40799
+wgu,power_mw,155.294
+wgu,setup_slack_ns,0.039332
+wgu,synth_cells,40781
 wgu,timed_endpoints,55663
-wgu,wire_length_um,731591
+wgu,wire_length_um,745441
 wgu_tile,bench_macs_per_cycle,256
 wgu_tile,cell_area_um2,2589.09
 wgu_tile,core_area_um2,4358.6
