@@ -19,8 +19,8 @@ are estimates. Cell figures say whether they count spare cells.
 
 | Target | Specification | Release 1.1 (5ce91ec) | Release 1.2 | Runs |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | SIGNOFF PASS, 28 checks with `--record` on cb28635; see Release 1.2 | 006, 007 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | SIGNOFF PASS, 30 checks with `--record` on the files of bbcc3c5; see Release 1.2 | 154, 155 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | SIGNOFF PASS, 29 checks in a clean clone of f9c1589; release bars passed | 006, 007 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | SIGNOFF PASS, 31 checks in a clean clone of f9c1589; release bars passed | 154, 155 |
 | Clock, tile | 941 ps at SS; at least +25 ps setup, +5 ps hold | setup +38.8 ps, hold +5.7 ps | setup +31.7 ps, hold +7.7 ps (met) | 006, 007 |
 | Clock, top | 941 ps at SS; at least +25 ps setup, +5 ps hold | setup +44.1 ps, hold +6.1 ps | setup +39.3 ps, hold +5.9 ps (met) | 154, 155 |
 | Flat timing, every path | met; at least +25 ps setup, +3 ps hold | setup +34.9 ps, hold +6.1 ps | setup +31.7 ps, hold +6.0 ps (met) | 154, 155, `make checks` |
@@ -35,8 +35,8 @@ are estimates. Cell figures say whether they count spare cells.
 | Clock skew, top | within the sign-off limits | port registers 38.0 ps at SS (limit 47.05) | port registers 33.1 ps at SS (limit 47.05) | 154, 155 |
 | Buffer read to tile register | at most 14 cycles | 12 cycles | 12 cycles | `make checks` |
 | Bench throughput | 256 per cycle | 256 multiply-accumulates per cycle | same | -- |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | same RTL and bench but the revision cells; coverage check passed | -- |
-| Mutants | 85% of 30, 70% of 20 in control | within the bars; eight survivors (`signoff/pending`) | mutants check passed at both levels; same survivors | -- |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | same bench; RTL changed only by the revision cells; coverage check passed at both levels | -- |
+| Mutants | 85% of 30, 70% of 20 in control | within the bars; eight survivors (`signoff/pending`) | mutants check passed at both levels (runs 007 and 155); the listed survivors stand in `signoff/pending` | -- |
 | Tile utilization | 58% +/- 2 points after routing | 59.1% | 60.0% with spares (met, at the edge) | 006, 007 |
 | SLVT share | at most 35% per level | tile 5.1%, top 14.1% | tile 6.5%, top 9.3% of all cells with spares | 007, 155 |
 | Static drop | at most 3% per rail, levels summed | tile 0.15%, top 1.05%, summed 0.38% | tile 0.16%, top 1.03%, summed 0.39% | 007, 155, `make checks` |
@@ -47,7 +47,7 @@ are estimates. Cell figures say whether they count spare cells.
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `release-1.2`. It adds spare
+Release 1.2 is commit f9c1589 (tag `release-1.2`). It adds spare
 cells at both levels, a metal-programmable revision byte in the ID register
 and a scripted metal-only change stage, and keeps release 1.1's function,
 outlines, pins, pin order and floorplan boxes (Eisenach-WGU Specification,
@@ -84,10 +84,17 @@ The whole top run with `--record` on the files of commit bbcc3c5 gave
 SIGNOFF PASS with 30 checks (`runs/signoff_wgu.txt`) and the tile's on
 cb28635 SIGNOFF PASS with 28 checks (`runs/signoff_wgu_tile.txt`);
 `runs/signoff.csv` holds their figures. `make checks` on those layouts
-passed all 11 own checks. The clean-clone `make signoff` and the
-release bars (`signoff run --release`) of release 1.2 are recorded after
-its commit; until then `runs/make_signoff.txt` and `runs/release_*.txt`
-hold release 1.1's.
+passed all 11 own checks. `make signoff` in a clean clone of f9c1589 with
+an empty build folder, the lock compared, rebuilt both levels and their
+views in 70 minutes and gave SIGNOFF PASS at both levels (tile 29 checks,
+top 31, the committed views compared with the rebuilt ones and the figures
+with `runs/signoff.csv`), and all 11 own checks passed
+(`runs/make_signoff.txt`). The release bars (`signoff run --release`) then
+passed in the same clone, the tile's with 29 checks
+(`runs/release_wgu_tile.txt`) and the top's with 31 (`runs/release_wgu.txt`). The figures of release 1.2
+in the table are those of these runs. A dry run of `.ci/run` on f9c1589 in
+a fresh clone with an empty HOME ran to its end in 876 s, with every
+check and test passing and no failed make target.
 
 Figures that moved from release 1.1, with their causes (record 111): the
 tile's setup margin fell from +38.8 to +31.7 ps and its cells rose by 195
