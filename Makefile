@@ -12,6 +12,7 @@ SHELL            := /bin/bash
 
 include tools/tools.mk
 include flow/common/platform.mk
+include flow/common/grades.mk
 
 SIGNOFF          := signoff
 PYTHON           ?= $(or $(PYTHON_EXE),python3)
@@ -42,6 +43,9 @@ TILE_RTL         := rtl/wgu_pkg.sv rtl/wgu_clock_gate.sv rtl/wgu_full_adder.sv \
                     rtl/wgu_half_adder.sv rtl/wgu_csa_tree.sv rtl/wgu_tile_column.sv \
                     rtl/wgu_fp32_accum.sv rtl/wgu_result_shadow.sv rtl/wgu_tile.sv
 TILE_SDC         := constraints/wgu_tile_func.sdc
+# The early sign-off of the placed tile is at the grade the layout closes at.
+TILE_LAYOUT_CONFIG := signoff/wgu_tile$(GRADE_SUFFIX.$(LAYOUT_GRADE)).toml
+TILE_LAYOUT_DESIGN := designs/wgu_tile$(GRADE_SUFFIX.$(LAYOUT_GRADE)).json
 TILE_SETTINGS    := flow/tile/settings.tcl flow/tile/pdn.tcl flow/tile/pins.order
 LAYOUT_SETTINGS   = $(LEF_FILES) $(SLOW_LIB_FILES) $(CELL_DONT_USE) threads=$(TILE_THREADS)
 
@@ -74,7 +78,7 @@ tile-picture: $(TILE)/reports/6_final.png
 # Synthesis
 # ----------------------------------------------------------------------------
 $(TILE)/stamps/synth: FORCE
-	$(call content_stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk flow/common/platform.mk,$(SLOW_LIB_FILES) $(SYNTH_DONT_USE))
+	$(call content_stamp,$(TILE_RTL) $(TILE_SDC) $(GRADE_FILE) tools/synth.tcl tools/tools.mk flow/common/platform.mk,$(SLOW_LIB_FILES) $(SYNTH_DONT_USE))
 
 $(TILE)/1_synth.v: $(TILE)/stamps/synth
 	@mkdir -p $(TILE)/logs $(TILE)/reports
@@ -88,7 +92,7 @@ $(TILE)/1_synth.v: $(TILE)/stamps/synth
 # Floorplan: outline, taps, power grid, pins, scan flops
 # ----------------------------------------------------------------------------
 $(TILE)/stamps/floorplan: $(TILE)/1_synth.v FORCE
-	$(call content_stamp,$(TILE)/1_synth.v $(TILE_SDC) $(TILE_SETTINGS) $(addprefix flow/common/,setup.tcl floorplan.tcl pins.tcl scan_swap.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(TILE)/1_synth.v $(TILE_SDC) $(GRADE_FILE) $(TILE_SETTINGS) $(addprefix flow/common/,setup.tcl floorplan.tcl pins.tcl scan_swap.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl),$(LAYOUT_SETTINGS))
 
 $(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan
 	@mkdir -p $(TILE)/logs
@@ -99,7 +103,7 @@ $(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan
 # Placement: scan chains, timing-driven placement, repair, checks
 # ----------------------------------------------------------------------------
 $(TILE)/stamps/place: $(TILE)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TILE)/2_floorplan.odb $(TILE_SDC) $(TILE_SETTINGS) $(addprefix flow/common/,setup.tcl place.tcl scan_stitch.tcl spares.tcl checks.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(TILE)/2_floorplan.odb $(TILE_SDC) $(GRADE_FILE) $(TILE_SETTINGS) $(addprefix flow/common/,setup.tcl place.tcl scan_stitch.tcl spares.tcl checks.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl),$(LAYOUT_SETTINGS))
 
 $(TILE)/3_place.odb: $(TILE)/stamps/place
 	@mkdir -p $(TILE)/logs
@@ -148,11 +152,11 @@ tile-check: $(TILE)/3_place.odb
 # Sign-off constraints and taps of the placed tile
 # ----------------------------------------------------------------------------
 $(TILE)/stamps/early: $(TILE)/3_place.def FORCE
-	$(call content_stamp,$(TILE)/3_place.def $(TILE_SDC) constraints/wgu_tile_shift.sdc signoff/wgu_tile.toml signoff/wgu_tile.limits.toml designs/wgu_tile.json,)
+	$(call content_stamp,$(TILE)/3_place.def $(TILE_SDC) $(GRADE_FILE) constraints/wgu_tile_shift.sdc $(TILE_LAYOUT_CONFIG) signoff/wgu_tile.common.toml signoff/wgu_tile.limits.toml $(TILE_LAYOUT_DESIGN),)
 
 $(TILE)/early.passed: $(TILE)/stamps/early
 	rm -f $@
-	$(SIGNOFF) run signoff/wgu_tile.toml --early $(TILE)/3_place.def
+	$(SIGNOFF) run $(TILE_LAYOUT_CONFIG) --early $(TILE)/3_place.def
 	@touch $@
 
 # ----------------------------------------------------------------------------
@@ -164,7 +168,7 @@ TILE_STAGE_COMMON := setup.tcl summary.tcl checks.tcl
 
 define tile_stage
 $(TILE)/stamps/$(1): $(TILE)/$(2).odb FORCE
-	$$(call content_stamp,$(TILE)/$(2).odb $(TILE_SDC) $(TILE_SETTINGS) $(addprefix flow/common/,$(TILE_STAGE_COMMON) $(3)) $$(wildcard $$(FLOW_HOOKS)/*.tcl),$$(LAYOUT_SETTINGS) $$(FAST_LIB_FILES))
+	$$(call content_stamp,$(TILE)/$(2).odb $(TILE_SDC) $(GRADE_FILE) $(TILE_SETTINGS) $(addprefix flow/common/,$(TILE_STAGE_COMMON) $(3)) $$(wildcard $$(FLOW_HOOKS)/*.tcl),$$(LAYOUT_SETTINGS) $$(FAST_LIB_FILES))
 
 $(TILE)/$(1).odb: $(TILE)/stamps/$(1)
 	@mkdir -p $(TILE)/logs
@@ -198,7 +202,7 @@ $(TILE)/6_final.gds: $(TILE)/6_final.def flow/common/gds.py
 TILE_VIEW_SOURCE := 6_final
 
 $(TILE)/stamps/views: $(TILE)/$(TILE_VIEW_SOURCE).odb FORCE
-	$(call content_stamp,$(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE_SDC) flow/common/views.tcl flow/common/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),$(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
+	$(call content_stamp,$(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE_SDC) $(GRADE_FILE) flow/common/views.tcl flow/common/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),$(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
 
 $(TILE)/wgu_tile.lef $(TILE)/wgu_tile_slow.lib: $(TILE)/stamps/views
 	$(tile_layout_env) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_ROUTED=1 VIEW_NAME=wgu_tile_slow \
@@ -251,9 +255,15 @@ tile-ir: $(TILE)/6_final.odb
 # ----------------------------------------------------------------------------
 # Sign-off of the tile
 # ----------------------------------------------------------------------------
-# The whole run takes minutes; only one runs on the machine at a time.
+# One whole run for each grade on the one layout, side by side: each writes
+# build/signoff/ under its configuration's name.
+TILE_GRADE_SIGNOFFS := $(addprefix tile-signoff-,$(GRADES))
+.PHONY: $(TILE_GRADE_SIGNOFFS)
 tile-signoff: $(TILE)/6_final.def $(TILE)/6_final.gds $(TILE)/1_synth.v
-	$(SIGNOFF) run signoff/wgu_tile.toml
+	$(MAKE) -j2 $(TILE_GRADE_SIGNOFFS)
+
+$(TILE_GRADE_SIGNOFFS): tile-signoff-%:
+	$(SIGNOFF) run signoff/wgu_tile$(GRADE_SUFFIX.$*).toml
 
 # ============================================================================
 # Top (wgu)
@@ -274,9 +284,10 @@ include flow/views.mk
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
-# The tile is signed off first, since the top's check of its levels needs the
-# tile's passing run on the same GDS and RTL; then the top, and then the own
-# checks, which read both runs' netlists, parasitics and static drop.
+# The tile is signed off first at both grades, since the top's check of its
+# levels needs the tile's passing run of the same grade on the same GDS and
+# RTL; then the top at both grades, and then the own checks, which read each
+# grade's runs: netlists, parasitics and static drop.
 .PHONY: signoff
 signoff: tile-signoff
 	$(MAKE) signoff-top
@@ -304,15 +315,24 @@ include flow/trials.mk
 # two sign-off runs go side by side with the flow.
 CI               := build/ci
 CI_CHECKS        := lock,design,bench,mutants,coverage
+# The 1.2 GHz grade's configurations run the bench at their own period; the
+# mutants and coverage do not depend on the period and run once.
+CI_GRADE_CHECKS  := lock,design,bench
 
-.PHONY: ci ci-tile-signoff ci-top-signoff ci-flow
-ci: ci-tile-signoff ci-top-signoff ci-flow tests
+.PHONY: ci ci-tile-signoff ci-top-signoff ci-tile-signoff-g1200 ci-top-signoff-g1200 ci-flow
+ci: ci-tile-signoff ci-top-signoff ci-tile-signoff-g1200 ci-top-signoff-g1200 ci-flow tests
 
 ci-tile-signoff:
 	$(SIGNOFF) run signoff/wgu_tile.toml --only $(CI_CHECKS) --out $(CI)/signoff_wgu_tile
 
 ci-top-signoff:
 	$(SIGNOFF) run signoff/wgu.toml --only $(CI_CHECKS) --out $(CI)/signoff_wgu
+
+ci-tile-signoff-g1200:
+	$(SIGNOFF) run signoff/wgu_tile_g1200.toml --only $(CI_GRADE_CHECKS) --out $(CI)/signoff_wgu_tile_g1200
+
+ci-top-signoff-g1200:
+	$(SIGNOFF) run signoff/wgu_g1200.toml --only $(CI_GRADE_CHECKS) --out $(CI)/signoff_wgu_g1200
 
 # The tile through placement with its equivalence, floorplan check and early
 # sign-off; the top through placement on the tile's views, with its early

@@ -139,55 +139,75 @@ check-slvt:
 	done
 
 # ----------------------------------------------------------------------------
-# Static drop of both levels, summed at the tiles
+# Static drop of both levels, summed at the tiles, at each grade
 # ----------------------------------------------------------------------------
-# 3% of 0.7 V at TT, shared as 0.5% in the tile and 2.5% at the top.
+# 3% of 0.7 V at TT, shared as 0.5% in the tile and 2.5% at the top. Each
+# grade's sign-off runs give the drop at that grade's current.
+# $(call ir_sum_run,GRADE)
+ir_sum_run         = $(PYTHON) checks/ir_sum.py $(SIGNOFF_OUT)/wgu_tile$(GRADE_SUFFIX.$(1))/ir \
+                     $(SIGNOFF_OUT)/wgu$(GRADE_SUFFIX.$(1))/ir \
+                     $(subst $(space),$(comma),$(CHECK_TILES)) 0.7 3 \
+                     VDD:1 VSS:0 > $(CHECKS)/ir_sum_$(1).log 2>&1 || true; \
+                     echo "grade $(1) ($(GRADE_PERIOD_PS.$(1)) ps):"; cat $(CHECKS)/ir_sum_$(1).log; \
+                     $(CHECK_VERDICT) $(CHECKS)/ir_sum_$(1).log "IR SUM" > /dev/null || failed=1
+
 check-ir-sum:
 	@mkdir -p $(CHECKS)
-	$(PYTHON) checks/ir_sum.py $(SIGNOFF_OUT)/wgu_tile/ir $(SIGNOFF_OUT)/wgu/ir \
-	    $(subst $(space),$(comma),$(CHECK_TILES)) 0.7 3 \
-	    VDD:1 VSS:0 > $(CHECKS)/ir_sum.log 2>&1 || true
-	@cat $(CHECKS)/ir_sum.log
-	@$(CHECK_VERDICT) $(CHECKS)/ir_sum.log "IR SUM"
+	@failed=0; \
+	$(foreach grade,$(GRADES),$(call ir_sum_run,$(grade)); ) \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
-# Flat timing across the tile boundaries
+# Flat timing across the tile boundaries, at each grade
 # ----------------------------------------------------------------------------
 # The sign-off runs' netlists and extracted parasitics once both levels have
-# them, else each level's latest database with estimated parasitics. Clocks
-# are propagated only when both databases hold a clock tree.
-flat_signoff      := $(and $(wildcard $(SIGNOFF_OUT)/wgu/parasitics/SS.spef),$(wildcard $(SIGNOFF_OUT)/wgu_tile/parasitics/SS.spef))
-flat_tree          = $(if $(or $(flat_signoff),$(and $(filter-out 3_%,$(notdir $(call final_db,$(TILE)))),$(filter-out 3_%,$(notdir $(call final_db,$(TOP)))))),1,0)
+# them at the grade, else each level's latest database with estimated
+# parasitics. Clocks are propagated only when both databases hold a clock
+# tree. Setup must keep the grade's margin at SS on every path, hold 3 ps at
+# FF (Eisenach-WGU Specification, Section 7).
+FLAT_SETUP_BAR.g1063 := 25
+FLAT_SETUP_BAR.g1200 := 10
+FLAT_HOLD_BAR        := 3
 
-ifneq ($(flat_signoff),)
-FLAT_INPUTS       :=
-flat_files         = FLAT_TILE_NETLIST=$(SIGNOFF_OUT)/wgu_tile/layout/final.v \
-                     FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/wgu/layout/final.v \
-                     FLAT_TILE_SPEF=$(SIGNOFF_OUT)/wgu_tile/parasitics/$(1).spef \
-                     FLAT_TOP_SPEF=$(SIGNOFF_OUT)/wgu/parasitics/$(1).spef \
-                     FLAT_SOURCE="sign-off netlists, extracted parasitics at $(1)"
-else
-FLAT_INPUTS       := $(CHECKS)/wgu_tile/final.v $(CHECKS)/wgu/final.v
-flat_files         = FLAT_TILE_NETLIST=$(CHECKS)/wgu_tile/final.v FLAT_TOP_NETLIST=$(CHECKS)/wgu/final.v \
+flat_out           = $(SIGNOFF_OUT)/$(2)$(GRADE_SUFFIX.$(1))
+flat_signoff       = $(and $(wildcard $(call flat_out,$(1),wgu)/parasitics/SS.spef),$(wildcard $(call flat_out,$(1),wgu_tile)/parasitics/SS.spef))
+flat_tree          = $(if $(or $(call flat_signoff,$(1)),$(and $(filter-out 3_%,$(notdir $(call final_db,$(TILE)))),$(filter-out 3_%,$(notdir $(call final_db,$(TOP)))))),1,0)
+
+# $(call flat_files,GRADE,SPEF CORNER)
+flat_files         = $(if $(call flat_signoff,$(1)),$(flat_signed),$(flat_estimated))
+flat_signed        = FLAT_TILE_NETLIST=$(call flat_out,$(1),wgu_tile)/layout/final.v \
+                     FLAT_TOP_NETLIST=$(call flat_out,$(1),wgu)/layout/final.v \
+                     FLAT_TILE_SPEF=$(call flat_out,$(1),wgu_tile)/parasitics/$(2).spef \
+                     FLAT_TOP_SPEF=$(call flat_out,$(1),wgu)/parasitics/$(2).spef \
+                     FLAT_SOURCE="sign-off netlists of grade $(1), extracted parasitics at $(2)"
+flat_estimated     = FLAT_TILE_NETLIST=$(CHECKS)/wgu_tile/final.v FLAT_TOP_NETLIST=$(CHECKS)/wgu/final.v \
                      FLAT_TILE_SPEF=$(CHECKS)/wgu_tile/estimated.spef FLAT_TOP_SPEF=$(CHECKS)/wgu/estimated.spef \
                      FLAT_SOURCE="$$(cat $(CHECKS)/wgu/source) and $$(cat $(CHECKS)/wgu_tile/source), estimated parasitics"
-endif
 
-# $(call flat_run,MODE,CORNER,SPEF CORNER,LIBERTY)
-flat_run           = $(call flat_files,$(3)) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=wgu \
-                     FLAT_TILES="$(CHECK_TILES)" FLAT_LIBS="$(4) $(RAM_LIB)" \
-                     FLAT_SDC=constraints/wgu_$(1).sdc FLAT_CLOCK_TREE=$(flat_tree) \
-                     $(PNR_RUN) checks/flat_timing.tcl > $(CHECKS)/flat_$(1)_$(2).log 2>&1 || true; \
-                     sed -n '/^mode/,$$p' $(CHECKS)/flat_$(1)_$(2).log; \
-                     $(CHECK_VERDICT) $(CHECKS)/flat_$(1)_$(2).log "FLAT TIMING" > /dev/null || failed=1
+# $(call flat_run,GRADE,MODE,CORNER,SPEF CORNER,LIBERTY,BAR)
+flat_run           = $(call flat_files,$(1),$(4)) FLAT_GRADE=$(1) FLAT_BAR_PS=$(6) \
+                     WGU_CLK_PERIOD_PS=$(GRADE_PERIOD_PS.$(1)) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP=wgu \
+                     FLAT_TILES="$(CHECK_TILES)" FLAT_LIBS="$(5) $(RAM_LIB)" \
+                     FLAT_SDC=constraints/wgu_$(2).sdc FLAT_CLOCK_TREE=$(call flat_tree,$(1)) \
+                     $(PNR_RUN) checks/flat_timing.tcl > $(CHECKS)/flat_$(1)_$(2)_$(3).log 2>&1 || true; \
+                     sed -n '/^mode/,$$p' $(CHECKS)/flat_$(1)_$(2)_$(3).log; \
+                     $(CHECK_VERDICT) $(CHECKS)/flat_$(1)_$(2)_$(3).log "FLAT TIMING" > /dev/null || failed=1
+
+# The estimated netlists are exported only where a grade lacks a sign-off
+# run of either level.
+FLAT_INPUTS        = $(if $(strip $(foreach grade,$(GRADES),$(if $(call flat_signoff,$(grade)),,x))),$(CHECKS)/wgu_tile/final.v $(CHECKS)/wgu/final.v)
+
+# $(call flat_grade,GRADE)
+flat_grade         = echo "grade $(1) ($(GRADE_PERIOD_PS.$(1)) ps):"; \
+                     $(call flat_run,$(1),func,slow,SS,$(SLOW_LIB_FILES),$(FLAT_SETUP_BAR.$(1))); \
+                     $(call flat_run,$(1),func,fast,FF,$(FAST_LIB_FILES),$(FLAT_HOLD_BAR)); \
+                     $(call flat_run,$(1),shift,slow,SS,$(SLOW_LIB_FILES),$(FLAT_SETUP_BAR.$(1))); \
+                     $(call flat_run,$(1),shift,fast,FF,$(FAST_LIB_FILES),$(FLAT_HOLD_BAR))
 
 check-flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)
 	@failed=0; \
-	$(call flat_run,func,slow,SS,$(SLOW_LIB_FILES)); \
-	$(call flat_run,func,fast,FF,$(FAST_LIB_FILES)); \
-	$(call flat_run,shift,slow,SS,$(SLOW_LIB_FILES)); \
-	$(call flat_run,shift,fast,FF,$(FAST_LIB_FILES)); \
+	$(foreach grade,$(GRADES),$(call flat_grade,$(grade)); ) \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,9 @@ set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
 set check   [expr {$corner eq "slow" ? "max" : "min"}]
 set tiles   $::env(FLAT_TILES)
+# The least slack that passes, in ps: the grade's setup bar at the slow
+# corner, the hold bar at the fast one
+set bar     $::env(FLAT_BAR_PS)
 
 foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
@@ -94,7 +97,7 @@ foreach {direction slack count} [list "into tiles" $into_slack $into_count "out 
         continue
     }
     puts [format "%-6s %-6s %-6s %-14s %8d %12.1f" $mode $corner $check $direction $count $slack]
-    if {$slack < 0} { lappend misses [format "%s %s %s slack %.1f ps" $direction $corner $check $slack] }
+    if {$slack < $bar} { lappend misses [format "%s %s %s slack %.1f ps, under %s ps" $direction $corner $check $slack $bar] }
 }
 
 # ----------------------------------------------------------------------------
@@ -156,21 +159,21 @@ if {$whole_slack eq ""} {
 } else {
     puts [format "%-6s %-6s %-6s %-14s %8s %12.1f  %s" $mode $corner $check "every path" -- \
         $whole_slack $whole_end]
-    if {$whole_slack < 0} { lappend misses [format "a path %s %s slack %.1f ps" $corner $check $whole_slack] }
+    if {$whole_slack < $bar} { lappend misses [format "a path %s %s slack %.1f ps, under %s ps" $corner $check $whole_slack $bar] }
 }
 if {$inner_slack eq ""} {
     lappend misses "no timed path inside a tile ([llength $tile_data_pins] register inputs found)"
 } else {
     puts [format "%-6s %-6s %-6s %-14s %8d %12.1f  %s" $mode $corner $check "inside tiles" $inner_count \
         $inner_slack $inner_end]
-    if {$inner_slack < 0} { lappend misses [format "inside a tile %s %s slack %.1f ps" $corner $check $inner_slack] }
+    if {$inner_slack < $bar} { lappend misses [format "inside a tile %s %s slack %.1f ps, under %s ps" $corner $check $inner_slack $bar] }
 }
 
 set worst [expr {min($into_slack eq "" ? 0 : $into_slack, $out_slack eq "" ? 0 : $out_slack)}]
-set summary [format "%s %s %s worst slack %.1f ps across the tile pins (%d paths), %s ps on every path, %s ps inside a tile, %s" \
-    $mode $corner $check $worst [expr {$into_count + $out_count}] \
+set summary [format "%s %s %s, grade %s: worst slack %.1f ps across the tile pins (%d paths), %s ps on every path, %s ps inside a tile, bar %s ps, %s" \
+    $mode $corner $check $::env(FLAT_GRADE) $worst [expr {$into_count + $out_count}] \
     [expr {$whole_slack eq "" ? "--" : [format %.1f $whole_slack]}] \
-    [expr {$inner_slack eq "" ? "--" : [format %.1f $inner_slack]}] $::env(FLAT_SOURCE)]
+    [expr {$inner_slack eq "" ? "--" : [format %.1f $inner_slack]}] $bar $::env(FLAT_SOURCE)]
 foreach text $misses { puts "MISS: $text" }
 if {[llength $misses]} {
     puts "FLAT TIMING FAIL: $summary"

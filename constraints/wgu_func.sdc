@@ -6,7 +6,14 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set clk_period 941
+# The core clock's period is the speed grade's (Eisenach-WGU Specification,
+# Section 7): 941 ps at 1.0625 GHz and 833 ps at 1.2 GHz. Each grade's
+# sign-off configuration and the layout flow pass it as WGU_CLK_PERIOD_PS, so
+# that this one file serves both grades.
+if {![info exists ::env(WGU_CLK_PERIOD_PS)]} {
+  error "WGU_CLK_PERIOD_PS is not set: give the speed grade's core clock period in ps"
+}
+set clk_period $::env(WGU_CLK_PERIOD_PS)
 
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -85,6 +92,12 @@ set cfg_scan_out  [get_ports "scan_out\[$cfg_chain\]"]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set cfg_clock  [at_mean_arrival cfg_clk]
+
+# The stream, result and AXI4-Lite budgets are absolute, the same at both
+# speed grades: they are the delays of the cluster network and of the
+# controller outside the block, which do not shrink with the core clock
+# (Eisenach-WGU Specification, Section 7). The resets and scan ports take a
+# share of the period.
 
 # operand streams, cluster network next door
 set_input_delay  {*}$core_clock -max 423 $stream_in

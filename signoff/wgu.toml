@@ -1,74 +1,33 @@
 # ============================================================================
-# wgu.toml : sign-off configuration of the top level
+# wgu.toml : sign-off configuration of the top level, 1.0625 GHz grade (941 ps)
 # ============================================================================
-include  = ["signoff/wgu.limits.toml", "signoff/wgu_power.toml"]
+include  = ["signoff/wgu.limits.toml", "signoff/wgu_power.toml", "signoff/wgu.common.toml"]
 design   = "designs/wgu.json"
 patience = 3
-
-[files]
-synth = "build/wgu/1_synth.v"
-def   = "build/wgu/6_final.def"
-gds   = "build/wgu/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
+# The functional constraints take the grade's core clock period in ps;
+# cfg_clk is clk divided by two.
 [[mode]]
 name = "func"
 sdc  = ["constraints/wgu_func.sdc"]
+vars = { WGU_CLK_PERIOD_PS = "941" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wgu_shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Macros
+# The hardened tile
 # ----------------------------------------------------------------------------
+# The tile is hardened on its own and placed eight times. Its views serve
+# both grades; the levels check and each copy's power read the tile's
+# sign-off run of the same grade.
 [[macro]]
-name = "fakeram_256x128"
-
-# The tile is hardened on its own and placed eight times.
-[[macro]]
-name = "wgu_tile"
-lef  = "build/wgu/wgu_tile_abstract.lef"
-gds  = "build/wgu_tile/6_final.gds"
-lib  = { slow = "build/wgu_tile/wgu_tile_slow.lib", typical = "build/wgu_tile/wgu_tile_typical.lib", fast = "build/wgu_tile/wgu_tile_fast.lib" }
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the top's scan flops are swapped in after the floorplan and chained after the first placement; the RTL ties scan_out[6:0] low"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-# The register file answers every access with OKAY (Eisenach-WGU Interface
-# Specification, Section 4.1): offsets that hold no register read 0 and
-# ignore writes, so both response codes are constant.
-[[allow]]
-what   = "constant_output"
-names  = ["s_axil_bresp", "s_axil_rresp"]
-reason = "every access is answered OKAY, offsets without a register included (Interface Specification, Section 4.1)"
-
-# Accesses are word aligned and address bits 1:0 are ignored (Eisenach-WGU
-# Interface Specification, Section 4.1).
-[[allow]]
-what   = "unread_input"
-names  = ["s_axil_awaddr[1]", "s_axil_awaddr[0]", "s_axil_araddr[1]", "s_axil_araddr[0]"]
-reason = "accesses are word aligned and address bits 1:0 are ignored (Interface Specification, Section 4.1)"
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# The committed LEF and Liberty views equal the ones that make views builds.
-[[rebuilt]]
-committed = "views/wgu/*.lef"
-built     = "build/wgu/views/*.lef"
-
-[[rebuilt]]
-committed = "views/wgu/*.lib"
-built     = "build/wgu/views/*.lib"
+name   = "wgu_tile"
+lef    = "build/wgu/wgu_tile_abstract.lef"
+gds    = "build/wgu_tile/6_final.gds"
+lib    = { slow = "build/wgu_tile/wgu_tile_slow.lib", typical = "build/wgu_tile/wgu_tile_typical.lib", fast = "build/wgu_tile/wgu_tile_fast.lib" }
+report = "build/signoff/wgu_tile/report.json"

@@ -1,75 +1,18 @@
 # ============================================================================
-# wgu_tile.toml : sign-off configuration of the tile
+# wgu_tile.toml : sign-off configuration of the tile, 1.0625 GHz grade (941 ps)
 # ============================================================================
-include = "signoff/wgu_tile.limits.toml"
+include = ["signoff/wgu_tile.limits.toml", "signoff/wgu_tile.common.toml"]
 design  = "designs/wgu_tile.json"
-
-[files]
-synth = "build/wgu_tile/1_synth.v"
-def   = "build/wgu_tile/6_final.def"
-gds   = "build/wgu_tile/6_final.gds"
-
-# The top testbench that tests the tile in place also holds the buffer macros.
-[[macro]]
-name = "fakeram_256x128"
 
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
+# The functional constraints take the grade's core clock period in ps.
 [[mode]]
 name = "func"
 sdc  = ["constraints/wgu_tile_func.sdc"]
+vars = { WGU_CLK_PERIOD_PS = "941" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wgu_tile_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-# The top keeps 565 ps of each tile port's cycle, as the constraints state.
-[[timing.port]]
-name      = ["act_*", "grad_*", "res_*", "rst_n", "scan_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.565]
-output_ns = [0.0, 0.565]
-
-[[timing.port]]
-name       = ["*"]
-modes      = ["shift"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name    = "*"
-driver  = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-# ----------------------------------------------------------------------------
-# Netlist structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["act_data[71]", "grad_data[71]"]
-reason = "bit 7 of a block's E4M3 scale byte is zero by the specification, so the tile does not read it"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after the first placement; the RTL ties scan_out low"
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# The committed LEF and Liberty views equal the ones that make views builds.
-[[rebuilt]]
-committed = "views/wgu_tile/*.lef"
-built     = "build/wgu_tile/views/*.lef"
-
-[[rebuilt]]
-committed = "views/wgu_tile/*.lib"
-built     = "build/wgu_tile/views/*.lib"

@@ -7,6 +7,9 @@ TOP_RTL          := rtl/wgu_pkg.sv rtl/wgu_clock_gate.sv \
                     $(sort $(filter-out $(TILE_RTL) rtl/wgu.sv,$(wildcard rtl/wgu_*.sv))) \
                     rtl/wgu_tile.sv rtl/wgu.sv
 TOP_SDC          := constraints/wgu_func.sdc
+# The early sign-off of the placed top is at the grade the layout closes at.
+TOP_LAYOUT_CONFIG := signoff/wgu$(GRADE_SUFFIX.$(LAYOUT_GRADE)).toml
+TOP_LAYOUT_DESIGN := designs/wgu$(GRADE_SUFFIX.$(LAYOUT_GRADE)).json
 TOP_SETTINGS     := flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pdn.tcl \
                     flow/top/pins.tcl flow/top/wgu.pins
 
@@ -57,7 +60,7 @@ $(TOP)/wgu_tile_abstract.lef: $(TILE)/6_final.odb flow/top/tile_abstract.tcl $(F
 # Synthesis
 # ----------------------------------------------------------------------------
 $(TOP)/stamps/synth: $(TILE_VIEW_LIB) FORCE
-	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TILE_VIEW_LIB) $(RAM_LIB) tools/synth.tcl tools/tools.mk flow/common/platform.mk,$(SYNTH_DONT_USE))
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(GRADE_FILE) $(TILE_VIEW_LIB) $(RAM_LIB) tools/synth.tcl tools/tools.mk flow/common/platform.mk,$(SYNTH_DONT_USE))
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	@mkdir -p $(TOP)/logs $(TOP)/reports
@@ -72,7 +75,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth
 # Floorplan: tiles, macros, keep-out, taps, power grid, pins, scan flops
 # ----------------------------------------------------------------------------
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(TILE_VIEW_LEF) $(TILE_VIEW_LIB) FORCE
-	$(call content_stamp,$(TOP)/1_synth.v $(TOP_SDC) $(TOP_SETTINGS) $(TILE_VIEW_LEF) $(TILE_VIEW_LIB) flow/common/setup.tcl flow/common/scan_swap.tcl $(wildcard $(FLOW_HOOKS)/*.tcl $(FLOW_HOOKS)/top/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
+	$(call content_stamp,$(TOP)/1_synth.v $(TOP_SDC) $(GRADE_FILE) $(TOP_SETTINGS) $(TILE_VIEW_LEF) $(TILE_VIEW_LIB) flow/common/setup.tcl flow/common/scan_swap.tcl $(wildcard $(FLOW_HOOKS)/*.tcl $(FLOW_HOOKS)/top/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	@mkdir -p $(TOP)/logs
@@ -84,7 +87,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 # Scan chains, timing-driven placement, repair
 # ----------------------------------------------------------------------------
 $(TOP)/stamps/place: $(TOP)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/common/setup.tcl flow/common/regions.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl $(FLOW_HOOKS)/top/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
+	$(call content_stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(GRADE_FILE) $(TOP_SETTINGS) flow/top/place.tcl flow/common/setup.tcl flow/common/regions.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl $(FLOW_HOOKS)/top/*.tcl),$(TOP_LEF_FILES) $(TOP_LIB_FILES) $(CELL_DONT_USE))
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	@mkdir -p $(TOP)/logs
@@ -106,7 +109,7 @@ TOP_LATE_VIEWS     = $(TOP_LEF_FILES) $(TOP_LIB_FILES) $(TOP_FAST_LIBS) $(CELL_D
 # further scripts that only this stage sources.
 define top_stage
 $(TOP)/stamps/$(1): $(TOP)/$(2).odb $$(TILE_VIEW_LIB) $$(TILE_VIEW_FAST) $$(TILE_VIEW_TYP) FORCE
-	$$(call content_stamp,$(TOP)/$(2).odb $$(TOP_SDC) $$(TOP_LATE_SETTINGS) flow/top/$(3) $(4) $$(TILE_VIEW_LIB) $$(TILE_VIEW_FAST),$$(TOP_LATE_VIEWS))
+	$$(call content_stamp,$(TOP)/$(2).odb $$(TOP_SDC) $(GRADE_FILE) $$(TOP_LATE_SETTINGS) flow/top/$(3) $(4) $$(TILE_VIEW_LIB) $$(TILE_VIEW_FAST),$$(TOP_LATE_VIEWS))
 
 $(TOP)/$(1).odb: $(TOP)/stamps/$(1)
 	@mkdir -p $(TOP)/logs
@@ -179,11 +182,11 @@ top-check: $(TOP)/3_place.odb
 # Sign-off constraints and taps of the placed top
 # ----------------------------------------------------------------------------
 $(TOP)/stamps/early: $(TOP)/3_place.odb FORCE
-	$(call content_stamp,$(TOP)/3_place.def constraints/wgu_func.sdc constraints/wgu_shift.sdc signoff/wgu.toml signoff/wgu.limits.toml signoff/wgu_power.toml designs/wgu.json,)
+	$(call content_stamp,$(TOP)/3_place.def constraints/wgu_func.sdc $(GRADE_FILE) constraints/wgu_shift.sdc $(TOP_LAYOUT_CONFIG) signoff/wgu.common.toml signoff/wgu.limits.toml signoff/wgu_power.toml $(TOP_LAYOUT_DESIGN),)
 
 # The sign-off reads the tile's view at every corner.
 $(TOP)/early.passed: $(TOP)/stamps/early $(TILE_VIEW_LIB) $(TILE_VIEW_FAST) $(TILE_VIEW_TYP)
-	$(SIGNOFF) run signoff/wgu.toml --early $(TOP)/3_place.def
+	$(SIGNOFF) run $(TOP_LAYOUT_CONFIG) --early $(TOP)/3_place.def
 	@touch $@
 
 top-early: $(TOP)/early.passed
@@ -191,9 +194,15 @@ top-early: $(TOP)/early.passed
 # ----------------------------------------------------------------------------
 # Sign-off of the routed top
 # ----------------------------------------------------------------------------
-# The check of the levels reads the tile's own whole run, so the tile is
-# signed off first. Only one whole run may use the machine at a time.
+# The check of the levels reads the tile's own whole run of the same grade,
+# so the tile is signed off first. The top's runs of the two grades go one
+# after the other, since each takes much of the machine's memory.
+TOP_GRADE_SIGNOFFS := $(addprefix top-signoff-,$(GRADES))
+.PHONY: $(TOP_GRADE_SIGNOFFS)
 top-signoff: $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/1_synth.v $(TILE_VIEW_LIB) $(TILE_VIEW_FAST) $(TILE_VIEW_TYP)
-	$(SIGNOFF) run signoff/wgu.toml
+	$(MAKE) -j1 $(TOP_GRADE_SIGNOFFS)
+
+$(TOP_GRADE_SIGNOFFS): top-signoff-%:
+	$(SIGNOFF) run signoff/wgu$(GRADE_SUFFIX.$*).toml
 
 signoff-top: top-signoff
