@@ -147,3 +147,24 @@ views-update: views
 	@mkdir -p views/wgu_tile views/wgu
 	cp $(filter %.lef %.lib,$(TILE_HANDOFF)) views/wgu_tile/
 	cp $(filter %.lef %.lib,$(TOP_HANDOFF)) views/wgu/
+
+# ----------------------------------------------------------------------------
+# Setup endpoints by class
+# ----------------------------------------------------------------------------
+# Every setup endpoint of a level's final database under ENDPOINT_SLACK_PS at
+# the slow corner, timed in the flow at the layout grade's period, and the
+# classes that they fall into (records 113 and 114).
+ENDPOINT_SLACK_PS ?= 0
+.PHONY: tile-endpoints top-endpoints
+tile-endpoints: PNR_THREADS = $(TILE_THREADS)
+tile-endpoints: $(TILE)/6_final.odb
+	$(tile_layout_env) ENDPOINT_DB=$< ENDPOINT_SPEF=$(TILE)/reports/endpoints.spef \
+	ENDPOINT_SLACK_PS=$(ENDPOINT_SLACK_PS) ENDPOINT_TABLE=$(TILE)/reports/endpoints.tsv \
+	$(PNR_RUN) flow/common/endpoints.tcl > $(TILE)/logs/endpoints.log 2>&1
+	$(PYTHON) flow/common/endpoint_classes.py tile $(TILE)/reports/endpoints.tsv | tee $(TILE)/reports/endpoint_classes.txt
+
+top-endpoints: $(TOP)/6_final.odb
+	$(top_layout_env) ENDPOINT_DB=$< ENDPOINT_SPEF=$(TOP)/reports/endpoints.spef \
+	ENDPOINT_SLACK_PS=$(ENDPOINT_SLACK_PS) ENDPOINT_TABLE=$(TOP)/reports/endpoints.tsv \
+	$(PNR_RUN) flow/common/endpoints.tcl > $(TOP)/logs/endpoints.log 2>&1
+	$(PYTHON) flow/common/endpoint_classes.py top $(TOP)/reports/endpoints.tsv | tee $(TOP)/reports/endpoint_classes.txt
