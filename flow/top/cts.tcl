@@ -82,6 +82,9 @@ set tree_hold [sta::worst_slack -min]
 # skew agrees with extraction, on global routes it does not (record 109).
 repair_design -max_wire_length $repair_max_wire
 hook repair_price
+source $::env(FLOW_COMMON)/vt_upgrade.tcl
+upgrade_late_cells $vt_upgrade_margin $vt_upgrade_paths
+estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 join_region_groups

@@ -39,6 +39,8 @@ puts "port clocks: [llength $port_clock_nets] leaf nets changed"
 # ----------------------------------------------------------------------------
 # Fill is taken out first, so that new cells find rows, and laid again after.
 remove_fillers
+source $::env(FLOW_COMMON)/vt_upgrade.tcl
+upgrade_late_cells $vt_upgrade_margin_routed $vt_upgrade_paths
 hook top/routed_repair
 filler_placement $filler_cells
 global_connect

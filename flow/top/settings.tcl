@@ -169,6 +169,15 @@ set cfg_delay_limit        12
 # sign-off's extraction and its derates (record 109)
 set repair_setup_margin    30
 
+# Cells on the worst paths to the endpoints under these setup slacks (ps)
+# are made SLVT before each repair after the tree: at the 1.2 GHz grade the
+# feeder's butterfly stages are chains of some 20 full adders and majority
+# gates, most of them low threshold (record 113). At most this many
+# endpoints are taken.
+set vt_upgrade_margin        40
+set vt_upgrade_margin_routed 60
+set vt_upgrade_paths         5000
+
 # Hold slack aimed at beyond the 10 ps uncertainty, for the routed wires
 set hold_margin            5
 

@@ -100,7 +100,7 @@ $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb ;
 # ----------------------------------------------------------------------------
 # Clock tree, hold and setup repair
 # ----------------------------------------------------------------------------
-TOP_LATE_SETTINGS := $(TOP_SETTINGS) flow/common/setup.tcl flow/common/regions.tcl flow/top/summary.tcl \
+TOP_LATE_SETTINGS := $(TOP_SETTINGS) flow/common/setup.tcl flow/common/regions.tcl flow/common/vt_upgrade.tcl flow/top/summary.tcl \
                      flow/top/clock_report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl $(FLOW_HOOKS)/top/*.tcl)
 TOP_LATE_VIEWS     = $(TOP_LEF_FILES) $(TOP_LIB_FILES) $(TOP_FAST_LIBS) $(CELL_DONT_USE)
 
