@@ -204,7 +204,10 @@ NAMED_KINDS = [
     (r"^load_slew\d+$", "slew repeater"),
     (r"^max_cap\d+$", "slew repeater"),
     (r"^wire\d+$", "routed-wire repeater"),
+    (r"^clkgate_enable\d+$", "clock-gate enable buffer"),
 ]
+# Copies of clock gates that the tree builder makes
+GATE_COPY = re.compile(r"^clone_\d+_\w+$")
 BUFFER_MASTER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_(R|L|SL)$")
 TIE_MASTER = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_(R|L|SL)$")
 BLOCKS = {"fakeram_256x128", "wgu_tile"}
@@ -227,6 +230,8 @@ def apart(name, master):
 def kind_of(name, master):
     if TIE_MASTER.match(master):
         return "tie"
+    if GATE_COPY.match(name) and master.startswith("ICG"):
+        return "clock-gate copy"
     if not BUFFER_MASTER.match(master):
         raise GrowthError(f"cannot classify {name}: master {master} is no buffer, inverter or tie cell")
     for pattern, kind in NAMED_KINDS:
@@ -336,7 +341,7 @@ def main():
     kinds = {}
     for name in added:
         kinds[name] = kind_of(name, counted[name])
-    new_buffers = {name for name, kind in kinds.items() if kind != "tie"}
+    new_buffers = {name for name, kind in kinds.items() if kind not in ("tie", "clock-gate copy")}
 
     def sinks(name):
         found = []
@@ -529,7 +534,7 @@ def main():
     print("Added buffers by the start of their tree (20 largest)")
     origins = Counter()
     for name in added:
-        if kinds[name] in ("tie", "clock tree", "cfg_clk balance"):
+        if kinds[name] in ("tie", "clock tree", "cfg_clk balance", "clock-gate copy"):
             continue
         origins[(kinds[name], origin(root(name)))] += 1
     for (kind, label), count in origins.most_common(20):
