@@ -194,11 +194,13 @@ set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75
 set rc_rules           rcx_patterns.rules
 set eco_rounds         4
 # Setup and hold slack aimed at on extracted wires, for the sign-off's
-# margins: its hold read 1 ps below the flow's (run 142), and its setup on
-# the core reset's port paths 13.5 ps below (run 148, where an aim of 28 ps
-# left +17.4 ps at sign-off). The repair meets the higher aim by sizing.
+# margins: its hold read 1 ps below the flow's (run 142) and 2.3 ps below
+# on a scan path from an SLVT register (run 157: +7.0 ps in the flow, +4.7 ps
+# at sign-off), and its setup on the core reset's port paths 13.5 ps below
+# (run 148, where an aim of 28 ps left +17.4 ps at sign-off). The repair
+# meets the higher aim by sizing.
 set eco_setup_margin   55
-set eco_hold_margin    7
+set eco_hold_margin    9
 # Port registers are kept within 35 ps of their mean clock arrival, against
 # the sign-off's bound of 47.05 ps: one farther is moved to a leaf within
 # 40 um whose registers are reached within 28 ps of that mean, at most four
