@@ -286,10 +286,12 @@ include flow/views.mk
 # ============================================================================
 # The tile is signed off first at both grades, since the top's check of its
 # levels needs the tile's passing run of the same grade on the same GDS and
-# RTL; then the top at both grades, and then the own checks, which read each
-# grade's runs: netlists, parasitics and static drop.
+# RTL; the top's layout and views are built beside the tile's runs. Then the
+# top at both grades, and then the own checks, which read each grade's runs:
+# netlists, parasitics and static drop.
 .PHONY: signoff
-signoff: tile-signoff
+signoff:
+	$(MAKE) -j2 tile-signoff top-handoff
 	$(MAKE) signoff-top
 	$(MAKE) checks
 
