@@ -21,16 +21,16 @@ core clock at 833 ps and cfg_clk at 1,666 ps, in two ways:
 Sign-off at 833 ps
 ==================
 
-=====  ===============================================  ===============================================
-Level  setup at SS                                      other
-=====  ===============================================  ===============================================
-tile   -76.3 ps, 52 of 7,742 endpoints miss,            hold +7.7 ps at FF; clocks passed
+=====  ====================================================  ===============================================
+Level  setup at SS                                           other
+=====  ====================================================  ===============================================
+tile   -76.3 ps, 52 of 7,742 endpoints miss,                 hold +7.7 ps at FF; clocks passed
        1.268 ns in all; worst
        ``stage1_negative[0]`` to ``stage2_carry_row[7]``
-top    -87.5 ps (cfg_clk), 460 of 22,585 endpoints      ``min_period`` of each tile's clock pin,
-       miss, 9.679 ns in all; worst on clk -55.7 ps     -91.1 ps: the tile's Liberty view asks
-       (``round_product[84]`` to ``out_codes[31]``)     924.1 ps
-=====  ===============================================  ===============================================
+top    -87.5 ps (cfg_clk), 460 of 22,585 endpoints           ``min_period`` of each tile's clock pin,
+       miss, 9.679 ns in all; worst on clk -55.7 ps          -91.1 ps: the tile's Liberty view asks
+       (``round_product[84]`` to ``out_codes[31]``)          924.1 ps
+=====  ====================================================  ===============================================
 
 Classes in the flow
 ===================

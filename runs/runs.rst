@@ -10,6 +10,9 @@ database. Area is the cell area with utilization of the core, taps
 included; cells count standard cells without taps (for run 001, the
 synthesized netlist).
 
+Runs 008, 009 and 156 to 158 are timed at 833 ps (the 1.2 GHz grade,
+release 2.0), the others at 941 ps.
+
 ===  =====  =========  ========  ========  =========  ========  ===  ================  ======
 Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2, util)  Cells
 ===  =====  =========  ========  ========  =========  ========  ===  ================  ======
@@ -20,6 +23,8 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2, 
 005  tile   sign-off   +34.3     0         +7.8       0         0    2532, 54%         14,671
 006  tile   sign-off   +38.8     0         +5.7       0         0    2549, 59%         14,848
 007  tile   sign-off   +31.7     0         +7.7       0         0    2589, 60%         15,187
+008  tile   final      -15.4     -6,472.3  +8.1       --        0    2582, 60%         14,953
+009  tile   final      +29.6     0         +6.2       --        0    2567, 59.5%       15,155
 101  top    placement  -26.8     -55.9     +24.6      --        --   58,859, 63%       66,799
 102  top    placement  +16.2     0         +21.8      2,993     --   58,814, 63%       66,031
 103  top    placement  -6.5      -8.9      +23.0      2,656     --   58,921, 63%       67,739
@@ -69,6 +74,9 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2, 
 153  top    final      +48.3     0         +7.1       --        0    55,502, 60%       60,283
 154  top    final      +59.2     0         +7.1       --        0    55,503, 60%       60,285
 155  top    final      +49.0     0         +7.0       --        0    55,615, 60%       63,961
+156  top    final      -24.3     -65.1     +5.9       --        0    55,750, 61%       64,403
+157  top    final      +22.1     0         +7.0       --        0    55,866, 61%       65,549
+158  top    final      +21.1     0         +9.1       --        0    55,874, 61%       65,660
 ===  =====  =========  ========  ========  =========  ========  ===  ================  ======
 
 A dash marks a figure that the run did not produce. Hold at SS on ideal
@@ -111,7 +119,7 @@ Records
 - `007 <007-own-checks-seen-failing.rst>`_: the own checks seen to fail.
 - `008 <008-tile-worst-paths.rst>`_: tile, worst setup and hold paths at sign-off.
 
-The routed tile of run 007 (release 1.2) is shown below (cells coloured by
+The routed tile of run 009 (release 2.0) is shown below (cells coloured by
 unit, spare cells red, wires left out; ``make pictures`` draws it from the final DEF).
 
 .. image:: wgu_tile.png
@@ -128,8 +136,12 @@ unit, spare cells red, wires left out; ``make pictures`` draws it from the final
 - `110 <110-top-worst-paths.rst>`_: top level of release 1.1, worst setup and hold paths at sign-off.
 - `111 <111-spares-and-revision.rst>`_: release 1.2, spare cells, revision cells and port-register clocks (runs 007 and 155).
 - `112 <112-metal-only-trials.rst>`_: release 1.2, metal-only change stage tried at both levels.
+- `113 <113-grade-1200-release-1.2-timed.rst>`_: release 1.2's layouts timed at 833 ps, failing endpoints by class.
+- `114 <114-grade-1200-closing.rst>`_: release 2.0, both levels closed at 833 ps (tile runs 008 and 009, top runs 156 to 158).
+- `115 <115-grade-1200-worst-paths.rst>`_: release 2.0, worst setup and hold paths at sign-off at 833 ps.
+- `116 <116-metal-only-trials-2.0.rst>`_: release 2.0, the metal-only trials on the new layouts.
 
-The routed top of run 155 (release 1.2) is shown below (tiles and buffer macros named,
+The routed top of run 158 (release 2.0) is shown below (tiles and buffer macros named,
 cells coloured by unit, spare cells red, regions and keep-out drawn, wires left out;
 ``make pictures`` draws it from the final DEF).
 
