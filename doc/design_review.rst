@@ -178,3 +178,63 @@ the list of open items, not here.
        reset are dropped.
      - +test=cfg_reset, +test=core_reset, configuration unit bench (each
        reset after odd and even event counts)
+
+2 Release 2.0: the 1.2 GHz Grade
+================================
+
+The plan of release 2.0 (each level closed at 833 ps and signed off at
+833 ps and 941 ps on one layout) was read against the specification's
+limits, the sign-off's rules and release 1.2's run records, looking for
+faults at limits, budgets and mode changes. The findings and the runs that
+answer them are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Run or test
+   * - G1
+     - Two grades under one configuration name would share one sign-off
+       folder and one set of recorded figures, so the record comparison
+       (2%) fails one grade on its period alone (0.833 against 0.941 ns),
+       and the top's check of its levels reads whichever tile run came
+       last.
+     - high
+     - Each grade has configurations of its own (``wgu_tile``,
+       ``wgu_tile_g1200``, ``wgu``, ``wgu_g1200``), and the top's tile macro
+       names the tile run of its own grade.
+     - The four whole sign-offs with ``--record``
+       (``runs/signoff_*.txt``)
+   * - G2
+     - The period is stated in the design files too, and the sign-off runs
+       the bench and the power workload at the design file's period, so at
+       833 ps the power and the summed drop would come from the slower
+       clock.
+     - high
+     - A design file for each grade with its clocks (``designs/*_g1200.json``:
+       clk 0.833 ns, cfg_clk 1.666 ns).
+     - The 1.2 GHz grade's power check and the summed drop per grade
+       (``make checks``)
+   * - G3
+     - The reset's budget is half the period, 416.5 ps at 833 ps, and
+       ``rst_n`` to ``m_res_tlast`` came to about -10 ps. The specification
+       resets the streams' ``tready``, ``m_res_tvalid``, ``m_res_tlast`` and
+       the configuration's core side from the pin at the first low edge,
+       and the bench checks them at the second, so a register added at the
+       pin would fail the bench.
+     - high
+     - These endpoints close in the layout; no register is added on them.
+     - The 1.2 GHz grade's setup report lists the reset paths (run record
+       115)
+   * - G4
+     - The specification counts 3 mW per buffer macro at 1.0625 GHz, about
+       3.39 mW at 833 ps, so the faster grade's drop is understated by
+       about 3.1 mW where it is worst.
+     - low
+     - The sign-off keeps the specification's 3 mW at both grades, and the
+       summed drop is also given with the scaled figure, as an estimate.
+     - The summed drop at both figures (README)

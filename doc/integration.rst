@@ -6,23 +6,24 @@ Eisenach-WGU Integration Notes
 =======
 
 Eisenach-WGU is the weight-gradient unit ``wgu``, a hard block of
-304.128 x 304.560 um in ASAP7 at 1.0625 GHz (941 ps). It contains eight
+304.128 x 304.560 um in ASAP7 in two speed grades on the same layout:
+1.2 GHz (833 ps) and 1.0625 GHz (941 ps) (Section 12). It contains eight
 256 x 128 buffer macros, the feeder logic and eight copies of the hardened
 tile ``wgu_tile`` (46.656 x 93.420 um), four as R0 in the north row and four
 as MX in the south row. The chip instantiates only ``wgu``. The tile's views
 are handed over as well, for the GDS merge and for flat timing across the
 hierarchy.
 
-These notes describe release 1.2, whose commit and runs the README gives,
-signed off at both levels by the installed ``signoff`` command. Release 1.2
-keeps release 1.1's function, outline, pins, pin order and floorplan boxes,
-and adds spare cells at both levels, eight metal-programmable revision bits
-at the top and a metal-only change procedure (Section 10, run records 111
-and 112). The figures in these notes come from the routed layouts of run
-007 (tile) and run 155 (top), signed off by whole runs with ``--record``
-(the tile's on commit cb28635, the top's on the files of commit bbcc3c5), unless a
-figure names another run. Where a figure moved from release 1.1 (run 006,
-run 154), the earlier value and the cause are given.
+These notes describe release 2.0, whose commit and runs the README gives,
+signed off at both levels and at both speed grades by the installed
+``signoff`` command. Release 2.0 keeps release 1.2's function, outline,
+pins, pin order, floorplan boxes, spare cells, revision bits and metal-only
+procedure, and closes both levels at 833 ps (Section 12, run records 113 to
+116). The figures in these notes come from the routed layouts of run 009
+(tile) and run 158 (top), signed off by whole runs with ``--record`` at
+both grades on the files of commit f162696, unless a figure names another
+run. Where a figure moved from release 1.2 (run 007, run 155), the earlier
+value and the cause are given.
 
 2 Views
 =======
@@ -33,19 +34,20 @@ folder per level, and ``make signoff`` builds them before the sign-off runs,
 which compare the committed LEF and Liberty views with the ones just built.
 The views are listed in the following table.
 
-=====================  ===================================  ===================================
-View                   Tile, ``build/wgu_tile/views/``      Top, ``build/wgu/views/``
-=====================  ===================================  ===================================
-GDS, merged            ``wgu_tile.gds``                     ``wgu.gds``
-LEF abstract           ``wgu_tile.lef``                     ``wgu.lef``
-Liberty, SS            ``wgu_tile_slow.lib``                ``wgu_slow.lib``
-Liberty, TT            ``wgu_tile_typical.lib``             ``wgu_typical.lib``
-Liberty, FF            ``wgu_tile_fast.lib``                ``wgu_fast.lib``
-Netlist, final         ``wgu_tile.v``                       ``wgu.v``
-SPEF                   ``wgu_tile.spef``                    ``wgu.spef``
-SDC, functional        ``wgu_tile_func.sdc``                ``wgu_func.sdc``
-SDC, scan shift        ``wgu_tile_shift.sdc``               ``wgu_shift.sdc``
-=====================  ===================================  ===================================
+=====================  ========================================  ========================================
+View                   Tile, ``build/wgu_tile/views/``           Top, ``build/wgu/views/``
+=====================  ========================================  ========================================
+GDS, merged            ``wgu_tile.gds``                          ``wgu.gds``
+LEF abstract           ``wgu_tile.lef``                          ``wgu.lef``
+Liberty, SS            ``wgu_tile_slow.lib``                     ``wgu_slow.lib``
+Liberty, TT            ``wgu_tile_typical.lib``                  ``wgu_typical.lib``
+Liberty, FF            ``wgu_tile_fast.lib``                     ``wgu_fast.lib``
+Netlist, final         ``wgu_tile.v``                            ``wgu.v``
+SPEF                   ``wgu_tile.spef``                         ``wgu.spef``
+SDC, functional        ``wgu_tile_func_g1200.sdc`` (833 ps),     ``wgu_func_g1200.sdc`` (833 ps),
+                       ``wgu_tile_func_g1063.sdc`` (941 ps)      ``wgu_func_g1063.sdc`` (941 ps)
+SDC, scan shift        ``wgu_tile_shift.sdc``                    ``wgu_shift.sdc``
+=====================  ========================================  ========================================
 
 The LEF and Liberty views are also committed in ``views/wgu_tile/`` and
 ``views/wgu/``, each with a first line that names its generator.
@@ -103,27 +105,29 @@ the feed points must be written again from the chip's bumps.
 
 The static drop limit of 3% per rail (21 mV of 0.7 V) counts from the
 bumps. It is shared as 0.5% inside the tile and 2.5% at the top. The
-measured drops at TT with the bench workload's activity are listed in the
-following table.
+measured drops at TT with the bench workload's activity at the 1.2 GHz
+grade, whose current is the higher, are listed in the following table
+(Section 12 gives both grades).
 
 =================================  ==========================  ===================
 Figure                             Drop                        Source
 =================================  ==========================  ===================
-Tile, worst drop                   1.10 mV VDD, 1.04 mV VSS    run 007, sign-off
-Top, worst drop of either rail     7.20 mV (1.03%)             run 155, sign-off
-Summed at a tile's pins            2.70 mV (0.39%)             ``make checks``
+Tile, worst drop                   1.45 mV (0.21%)             run 009, sign-off
+Top, worst drop of either rail     8.23 mV (1.18%)             run 158, sign-off
+Summed at a tile's pins            3.24 mV (0.46%)             ``make checks``
 =================================  ==========================  ===================
 
-The worst point of the block is therefore 1.03% below its bumps, and a drop
-of up to 1.97% (13.8 mV) in the chip's grid and bumps keeps every point of
+The worst point of the block is therefore 1.18% below its bumps, and a drop
+of up to 1.82% (12.8 mV) in the chip's grid and bumps keeps every point of
 the block within the 3%. Each buffer macro counts as 3 mW, so the top's
 figures are estimates (Section 11).
 
 5 Clocks
 ========
 
-The block has two clock ports on the north edge. ``clk`` is the core clock,
-941 ps. ``cfg_clk`` must be ``clk`` divided by 2, with its rising edges
+The block has two clock ports on the north edge. ``clk`` is the core
+clock, 833 ps at the 1.2 GHz grade and 941 ps at the 1.0625 GHz grade
+(Section 12). ``cfg_clk`` must be ``clk`` divided by 2, with its rising edges
 aligned to rising edges of ``clk``, and enters on its own port. The
 constraints declare it as a clock generated from the ``clk`` port, so every
 path between the two clocks is timed as a synchronous path and the block
@@ -140,24 +144,23 @@ block's ports with these figures, and the port arcs already contain them.
 =========  ===============  ===============
 Corner     ``clk`` (ps)     ``cfg_clk`` (ps)
 =========  ===============  ===============
-SS         367 to 499       415 to 448
-TT         271 to 391       300 to 325
-FF         214 to 322       233 to 253
+SS         368 to 442       396 to 435
+TT         270 to 335       284 to 316
+FF         212 to 272       219 to 247
 =========  ===============  ===============
 
-The latest ``clk`` sinks moved from 439 ps at SS in release 1.1 (run 154)
-to 499 ps in run 155: the tree of release 1.2 reaches the gradient
-pipeline's leaves about 65 ps after the registers' mean, within the tree's
-skew bound of 70 ps and the sign-off's clock checks. The spare cells,
-placed before the tree, changed where the tree builder clustered those
-registers (run record 111). Port registers are kept within 35 ps of their
-mean arrival by the routed repair stage.
+The latest ``clk`` sinks moved from 499 ps at SS in release 1.2 (run 155)
+to 442 ps in run 158, closer to release 1.1's 439 ps: the tree of release
+2.0 was built on the placement of the design synthesized for 833 ps, and
+the gradient pipeline's late leaves of release 1.2 (run record 111) are
+gone. Port registers are kept within 35 ps of their mean arrival by the
+routed repair stage; at sign-off they lie within 31.4 ps of it at SS,
+against the bound of 41.65 ps at 833 ps (5% of the period).
 
 Inside the top the tree runs from the north pins down the channel between
 tiles 1 and 2 to the band, and along the band to the tiles, macros and
-registers. The registers are reached at 416.4 ps on average at SS and
-242.8 ps at FF (the sign-off's clock check, run 155; 402.0 and 226.6 ps in
-run 154, with the later leaves of Section 5's table), and the port budgets
+registers. The registers are reached at 423.8 ps on average at SS (the
+sign-off's clock check, run 158; 416.4 ps in run 155), and the port budgets
 of Section 7 count from there. In scan
 shift the tester drives both ports at 100 MHz.
 
@@ -204,8 +207,9 @@ enables must be written again. The Eisenach-WGU Interface Specification
 Every port is registered inside the block, and no path runs from an input
 port to an output port without a register. The budgets are the delay
 outside the block, counted from the mean clock arrival at the block's port
-registers, and are listed in the following table. The Liberty views give
-the same ports' arcs at each corner.
+registers, and are listed in the following table. They are the same at both
+speed grades, except where they are a share of the period (Section 12). The
+Liberty views give the same ports' arcs at each corner.
 
 ==================================  ===========  =================================
 Ports                               Clock        Outside the block
@@ -219,7 +223,7 @@ Every port in scan shift            10 ns        40% of the period
 ==================================  ===========  =================================
 
 Inside the top each tile port gives 565 ps of the cycle to the top and
-376 ps to the tile. The worst paths of both levels at sign-off are recorded
+the rest to the tile: 376 ps at 941 ps and 268 ps at 833 ps. The worst paths of both levels at sign-off are recorded
 in run records 008 and 107.
 
 8 Scan
@@ -425,3 +429,57 @@ project's own model (``tests/models``) is used where data is read back.
 
 The other open items and weaknesses are listed in the README and in
 ``signoff/pending``, with their reasons.
+
+12 Speed Grades
+===============
+
+The block has two speed grades on the same layouts (Eisenach-WGU
+Specification, Section 7.1). Both levels were closed at the 1.2 GHz grade
+and are signed off at both periods. The chip picks the grade by the period
+it runs ``clk`` at; nothing inside the block changes.
+
+==============================  ==================================  ==================================
+                                1.2 GHz grade                       1.0625 GHz grade
+==============================  ==================================  ==================================
+``clk``, ``cfg_clk``            833 ps, 1,666 ps                    941 ps, 1,882 ps
+Sign-off configurations         ``wgu_tile_g1200``, ``wgu_g1200``   ``wgu_tile``, ``wgu``
+Functional SDC, top             ``wgu_func_g1200.sdc``              ``wgu_func_g1063.sdc``
+Functional SDC, tile            ``wgu_tile_func_g1200.sdc``         ``wgu_tile_func_g1063.sdc``
+Setup at SS, tile               +35.9 ps                            +143.9 ps
+Setup at SS, top                +15.2 ps                            +69.2 ps
+Hold at FF, tile and top        +6.1 ps, +7.8 ps                    +6.1 ps, +7.8 ps
+Port registers' clock spread    31.4 ps at SS (bound 41.65 ps)      31.4 ps at SS (bound 47.05 ps)
+Power, bench workload           173.1 mW, the top's own 50.5 mW     156.1 mW, the top's own 44.8 mW
+Leakage, the top's own cells    1.20 mW                             1.20 mW
+Tile power (each of eight)      8.90 mW                             7.88 mW
+Static drop, top's worst        1.18% (8.23 mV)                     1.04% (7.31 mV)
+Static drop, tile's worst       0.21% (1.45 mV)                     0.18% (1.28 mV)
+Summed at a tile's pins         0.46% (3.24 mV)                     0.41% (2.87 mV)
+==============================  ==================================  ==================================
+
+The figures come from the four whole sign-off runs with ``--record`` on the
+files of commit f162696 (``runs/signoff_wgu_tile_g1200.txt``,
+``runs/signoff_wgu_tile.txt``, ``runs/signoff_wgu_g1200.txt``,
+``runs/signoff_wgu.txt``) and the summed drop from ``make checks``. The
+power is that of the bench's workload at each grade's period, with each
+buffer macro at the specification's 3 mW at both grades; scaled to 833 ps a
+macro would draw about 3.39 mW, and the summed drop with that figure is
+about 1.20% at the top's worst point and 0.47% summed (an estimate:
+each drop scaled with the block's total power, 176.2 against 173.1 mW; no
+run was made with the scaled figure).
+
+The port budgets of Section 7 are absolute at both grades for the operand
+streams (423 ps), the result stream (376 ps) and AXI4-Lite with ``irq``
+(941 ps on ``cfg_clk``): they are the delays of the cluster network and of
+the controller outside the block, which do not shrink with the core clock.
+At 833 ps the block keeps 410 ps, 457 ps and 725 ps for those port paths.
+The resets keep 50% of their clock's period (``rst_n`` 416.5 ps at
+833 ps) and the scan ports 40%. The tile's port budget of 565 ps is
+absolute as well, so the tile keeps 268 ps at 833 ps.
+
+The hand-off SDC of each grade is the block's functional constraint file
+as the sign-off reads it at that period, with the reference pins of the
+port budgets resolved on the routed layout (Section 2); the scan shift SDC
+is the same for both grades. The Liberty views serve both grades: their
+arcs do not depend on the period. The tile's slow view asks a minimum
+period of 803.6 ps at its clock pin.

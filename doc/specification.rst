@@ -18,7 +18,8 @@ products are summed in FP32 with one rounding per block, and the 256 results
 of a job leave on a 128-bit AXI4-Stream output. AXI4-Lite holds the
 configuration.
 
-The unit is built in the ASAP7 PDK at 1.0625 GHz (941 ps) and hardened at two
+The unit is built in the ASAP7 PDK in two speed grades on the same layouts,
+1.2 GHz (833 ps) and 1.0625 GHz (941 ps) (Section 7.1), and hardened at two
 levels. The top level ``wgu`` contains eight 256 x 128 buffer macros, two
 feeder pipelines, the issue sequencer, the result collector, the
 configuration registers and eight instances (``u_tile_0`` to ``u_tile_7``)
@@ -393,11 +394,12 @@ and an assertion in the shadow states it.
 
 Every tile input comes from a column repeater register of the top (cycle 10)
 and every output goes to one, so each tile port is a register-to-register
-path that crosses the tile boundary. The top gets 60% of the cycle (565 ps)
-for clock to output, the channel wire and its buffers, and the tile keeps
-376 ps for its port buffer, a short wire and setup. The tile's constraints
-state 565 ps as the input and output delay of every port except ``clk``, and
-its sign-off configuration holds the same budget.
+path that crosses the tile boundary. The top gets 565 ps of the cycle for
+clock to output, the channel wire and its buffers at both speed grades (60%
+of 941 ps), and the tile keeps the rest for its port buffer, a short wire and
+setup: 376 ps at 941 ps and 268 ps at 833 ps. The tile's constraints state
+565 ps as the input and output delay of every port except ``clk``, and its
+sign-off configurations of both grades hold the same budget.
 
 6 Result Stream
 ===============
@@ -437,17 +439,17 @@ apart. JOB_DONE is raised when beat 63 is accepted (``m_res_tvalid`` and
 7 Clocks
 ========
 
-The block has two clocks, listed in the following table. Both enter on the
-north edge. No clock is asynchronous to the other and no synchronizer is
-used.
+The block has two clocks, listed in the following table with their periods
+at each speed grade (Section 7.1). Both enter on the north edge. No clock is
+asynchronous to the other and no synchronizer is used.
 
-=========  =======  ====================================================
-Clock      Period   Source
-=========  =======  ====================================================
-clk        941 ps   core clock, both levels
-cfg_clk    1882 ps  clk divided by 2 outside the block, rising edges
-                    aligned, top level only
-=========  =======  ====================================================
+=========  ===========  ===========  ==========================================
+Clock      1.2 GHz      1.0625 GHz   Source
+=========  ===========  ===========  ==========================================
+clk        833 ps       941 ps       core clock, both levels
+cfg_clk    1,666 ps     1,882 ps     clk divided by 2 outside the block, rising
+                                     edges aligned, top level only
+=========  ===========  ===========  ==========================================
 
 The constraints declare ``cfg_clk`` as a clock generated from ``clk`` with a
 division by 2. Every path between the two clocks is therefore timed as a
@@ -490,6 +492,38 @@ pins, the macros and the top's registers. The tile's own insertion delay is
 taken from its timing view, and its clock pin is reached earlier by that
 amount, so that the registers on both sides of every tile port are balanced.
 
+7.1 Speed Grades
+----------------
+
+The block has two speed grades, with the same function, latencies, outlines,
+pins and pin order, and one layout per level that serves both:
+
+=====================  ==================  ==================
+                       1.2 GHz grade       1.0625 GHz grade
+=====================  ==================  ==================
+``clk`` period         833 ps              941 ps
+``cfg_clk`` period     1,666 ps            1,882 ps
+Setup uncertainty      28 ps               28 ps
+Hold uncertainty       10 ps               10 ps
+On-chip variation      5%                  5%
+Scan shift             100 MHz             100 MHz
+=====================  ==================  ==================
+
+Both levels are closed at 833 ps and signed off at both periods. The
+constraints of each mode are one file for both grades; they take the core
+clock's period in ps from ``WGU_CLK_PERIOD_PS``, which each grade's sign-off
+configuration and the layout flow set.
+
+The port budgets of the operand streams (423 ps), the result stream (376 ps)
+and AXI4-Lite with ``irq`` (941 ps each way, on ``cfg_clk``) are absolute and
+the same at both grades: they are the delays of the cluster network and of
+the controller outside the block, which do not shrink when the core clock
+does. At 833 ps the block therefore keeps 410 ps for an operand stream port
+path, 457 ps for a result port path and 725 ps for an AXI4-Lite path, where
+it kept 518, 565 and 941 ps at 941 ps. The resets keep 50% of their clock's
+period and the scan ports 40% at either grade. The tile's port budget of
+565 ps (Section 5.3) is absolute as well.
+
 8 Resets
 ========
 
@@ -497,8 +531,9 @@ amount, so that the registers on both sides of every tile port are balanced.
 ----------------
 
 Both resets are synchronous and active low, and each acts on its own domain
-alone. The core reset leaves the ``rst_n`` port with 470 ps of its cycle
-already spent outside, which cannot cross the die to some 10,000 flops. It
+alone. The core reset leaves the ``rst_n`` port with half of its cycle already
+spent outside (470.5 ps at 941 ps, 416.5 ps at 833 ps), which cannot cross
+the die to some 10,000 flops. It
 therefore reaches the feeder through one register and the tiles through a
 further register in each tile column, and each tile registers it once more
 behind its pin registers. The handshakes at the ports are cleared straight
@@ -825,6 +860,15 @@ wgu own, routed with spares                           63,961 cells with 943 spar
                                                       63,018 without, 60.5% of the
                                                       core, SLVT 9.3% (run 155,
                                                       release 1.2)
+wgu_tile, synthesis at 833 ps                         12,934 cells (run 009,
+                                                      release 2.0)
+wgu_tile, routed at 833 ps                            15,155 cells with 144 spares,
+                                                      15,011 without, 59.5%, SLVT
+                                                      5.2% (run 009, release 2.0)
+wgu own, synthesis at 833 ps                          42,126 cells (run 158)
+wgu own, routed at 833 ps                             65,660 cells with 944 spares,
+                                                      64,716 without, SLVT 19.7%
+                                                      (run 158, release 2.0)
 =============================  =====================  ================================
 
 The estimates made before synthesis were 24,000 cells and about 3,000 flops
@@ -835,16 +879,21 @@ more than twice its estimate, with some 10,000 flops. Placement, the clock
 tree and repair added some 28,000 cells of port, repair, clock and hold
 buffers to the top in release 1.0 (run 127), some 19,500 in release
 1.1 (run 154, run record 109) and some 22,200 in release 1.2 (run 155, run
-record 111), spares not counted. Spares take 0.59% of the tile's own cell
+record 111) and some 22,500 in release 2.0 (run 158, run record 114),
+spares not counted. Spares take 0.59% of the tile's own cell
 area and 1.12% of the top's (Section 11.4). Section 1 cites the tile's first synthesis
 (12,980 cells, run 001). The sign-off judges the synthesis of the frozen
 RTL (12,890 cells, runs 005 and 006).
 
 Timing is closed at SS, 0.63 V, 100 C with 5% OCV, 28 ps setup and 10 ps hold
-uncertainty, and hold is also met at FF. The buffer macro has a typical view
+uncertainty, and hold is also met at FF. Release 2.0 closes both levels at
+833 ps and signs each layout off at 833 ps and 941 ps (Section 7.1): setup
+at SS keeps at least +10 ps at 833 ps and +25 ps at 941 ps at each level and
+on every flat path, hold at FF +5 ps at each level and +3 ps flat. The buffer macro has a typical view
 only, so it carries a 10% derate and figures that depend on it are
 estimates. At most 35% of the cells at each level are SLVT. The port budgets
-are listed in the following table, as delay outside the block.
+are listed in the following table, as delay outside the block, at both
+speed grades.
 
 ==================================  ===========  =================================
 Ports                               Clock        Outside the block
@@ -855,7 +904,8 @@ AXI4-Lite and ``irq``               cfg_clk      941 ps
 ``rst_n``, ``cfg_rst_n``            own clock    50% of the period
 Scan ports in functional mode       own clock    40% of the period
 Every port in scan shift            10 ns        40% of the period
-Tile ports except ``clk``           clk          565 ps (the tile keeps 376 ps)
+Tile ports except ``clk``           clk          565 ps (the tile keeps 376 ps at
+                                                 941 ps, 268 ps at 833 ps)
 ==================================  ===========  =================================
 
 13 Verification and Sign-off

@@ -4,46 +4,121 @@ Eisenach-WGU is the weight-gradient unit of a training accelerator. It
 rotates BF16 activation and gradient blocks by a 16-point Hadamard transform,
 quantizes them to block-scaled FP4 (E2M1 with an E4M3 scale) and sums their
 products into a 16 x 16 FP32 patch of the weight gradient at 256
-multiply-accumulates per cycle. It is hardened in ASAP7 at 1.0625 GHz
-(941 ps) as a feeder top `wgu` with eight buffer macros and eight identical
-tiles `wgu_tile`.
+multiply-accumulates per cycle. It is hardened in ASAP7 as a feeder top
+`wgu` with eight buffer macros and eight identical tiles `wgu_tile`, in two
+speed grades on the same layouts: 1.2 GHz (833 ps) and 1.0625 GHz (941 ps).
 
-<img src="runs/wgu.png" width="380" alt="Floorplan of the routed top (run 155, release 1.2): eight tiles and eight buffer macros named, cells coloured by unit, spare cells red, placement regions dashed, keep-out hatched">
+<img src="runs/wgu.png" width="380" alt="Floorplan of the routed top (run 158, release 2.0): eight tiles and eight buffer macros named, cells coloured by unit, spare cells red, placement regions dashed, keep-out hatched">
 
 The table gives every target of the specification and the project's own
-release targets against the measured results of release 1.1 and release
-1.2. Each figure names the run in `runs/runs.rst` that made it. Sign-off
-figures are at SS (setup) and FF (hold) with 5% OCV on extracted wires.
-Figures that depend on the buffer macro rest on its typical-only view and
-are estimates. Cell figures say whether they count spare cells.
+release targets against the measured results of release 1.2 and of release
+2.0 at each speed grade. Each figure names the run in `runs/runs.rst` that
+made it. Sign-off figures are at SS (setup) and FF (hold) with 5% OCV on
+extracted wires. Figures that depend on the buffer macro rest on its
+typical-only view and are estimates. Cell figures say whether they count
+spare cells. Release 2.0's layouts are tile run 009 and top run 158, and
+its sign-off figures come from the four whole runs with `--record`
+(`runs/signoff_*.txt`, `runs/signoff.csv`).
 
-| Target | Specification | Release 1.1 (5ce91ec) | Release 1.2 | Runs |
-|---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | SIGNOFF PASS, 29 checks in a clean clone of f9c1589; release bars passed | 006, 007 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | SIGNOFF PASS, 31 checks in a clean clone of f9c1589; release bars passed | 154, 155 |
-| Clock, tile | 941 ps at SS; at least +25 ps setup, +5 ps hold | setup +38.8 ps, hold +5.7 ps | setup +31.7 ps, hold +7.7 ps (met) | 006, 007 |
-| Clock, top | 941 ps at SS; at least +25 ps setup, +5 ps hold | setup +44.1 ps, hold +6.1 ps | setup +39.3 ps, hold +5.9 ps (met) | 154, 155 |
-| Flat timing, every path | met; at least +25 ps setup, +3 ps hold | setup +34.9 ps, hold +6.1 ps | setup +31.7 ps, hold +6.0 ps (met) | 154, 155, `make checks` |
-| Flat timing, inside a tile and across its pins | met | inside +38.7 / +7.7 ps, pins +129.1 / +16.4 ps | inside +31.7 / +7.8 ps, pins +75.4 / +16.6 ps | `make checks` |
-| Spare cells, reach | release 1.2: a spare of each kind within 20 um (tile), 30 um (top) of every cell | none | tile 144 in 12 clusters, within 14.7 um; top 943 in 78 clusters, within 25.4 um (met) | 007, 155, `make checks` |
-| Spare cells, area | release 1.2: at most 2% of own cell area | none | tile 15.22 um2 (0.59%), top 100.98 um2 (1.12%) (met) | 007, 155 |
-| Revision | release 1.2: metal-programmable, reads 0x01 | constant | eight tie pairs, reads 0x01 from the layout; 0x02 in the metal-only trial | 155, record 112 |
-| Metal-only change stage | release 1.2: scripted, tried at both levels | none | tile and top trials, six sign-off checks passed each (record 112) | 007, 155 |
-| Top's own cells, final | release 1.1: at most 56,000 | 60,285 (missed) | 63,018 without spares, 63,961 with (missed; `signoff/pending`, record 111) | 154, 155 |
-| Top's own cell area | release 1.1: at most 8,400 um2 | 8,991.3 um2 (missed) | 9,002.9 um2 without spares, 9,103.9 um2 with (missed) | 154, 155 |
-| Power, bench workload | -- | 154.1 mW, the top's own 43.3 mW | 155.3 mW, the top's own 43.4 mW (spares 0.1 mW) | 154, 155 |
-| Clock skew, top | within the sign-off limits | port registers 38.0 ps at SS (limit 47.05) | port registers 33.1 ps at SS (limit 47.05) | 154, 155 |
-| Buffer read to tile register | at most 14 cycles | 12 cycles | 12 cycles | `make checks` |
-| Bench throughput | 256 per cycle | 256 multiply-accumulates per cycle | same | -- |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | same bench; RTL changed only by the revision cells; coverage check passed at both levels | -- |
-| Mutants | 85% of 30, 70% of 20 in control | within the bars; eight survivors (`signoff/pending`) | mutants check passed at both levels (runs 007 and 155); the listed survivors stand in `signoff/pending` | -- |
-| Tile utilization | 58% +/- 2 points after routing | 59.1% | 60.0% with spares (met, at the edge) | 006, 007 |
-| SLVT share | at most 35% per level | tile 5.1%, top 14.1% | tile 6.5%, top 9.3% of all cells with spares | 007, 155 |
-| Static drop | at most 3% per rail, levels summed | tile 0.15%, top 1.05%, summed 0.38% | tile 0.16%, top 1.03%, summed 0.39% | 007, 155, `make checks` |
-| Cells, tile | planned 13,000, synthesis at most 26,000 | frozen RTL 12,890 synthesized, 14,848 routed | 12,890 synthesized; 15,043 routed without spares, 15,187 with | 006, 007 |
-| Cells, top own, synthesis | planned 41,000, at most 82,000 | 40,799 | 40,781 (the revision byte no longer folded) | 154, 155 |
-| Scan chains | at most 1,000 flops each | 45 chains, 358 to 964 flops, each flushed | same chains, each flushed; no spare flop in a chain | `make checks` |
-| Outline, tile and die | 1:2; from the tile | 46.656 x 93.420 um; die 304.128 x 304.560 um | unchanged, with pins, pin order and floorplan boxes | 007, 155 |
+| Target | Specification | Release 1.2 (f9c1589), 941 ps | Release 2.0, 1.2 GHz grade (833 ps) | Release 2.0, 1.0625 GHz grade (941 ps) | Runs |
+|---|---|---|---|---|---|
+| Sign-off, tile | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; release bars passed | SIGNOFF PASS, 28 checks (`wgu_tile_g1200`) | SIGNOFF PASS, 28 checks (`wgu_tile`) | 007, 009 |
+| Sign-off, top | SIGNOFF PASS, release bars | SIGNOFF PASS, 31 checks; release bars passed | SIGNOFF PASS, 30 checks (`wgu_g1200`) | SIGNOFF PASS, 30 checks (`wgu`) | 155, 158 |
+| Setup at SS, tile | 833 ps: +10 ps; 941 ps: +25 ps | +31.7 ps | +35.9 ps (met) | +143.9 ps (met) | 007, 009 |
+| Setup at SS, top | 833 ps: +10 ps; 941 ps: +25 ps | +39.3 ps | +15.2 ps (met) | +69.2 ps (met) | 155, 158 |
+| Hold at FF | +5 ps at each level | tile +7.7, top +5.9 ps | tile +6.1, top +7.8 ps (met) | tile +6.1, top +7.8 ps (met) | 009, 158 |
+| Flat timing, every path | setup as above; hold +3 ps | setup +31.7, hold +6.0 ps | setup +11.4 ps, hold +7.1 ps (met) | setup +65.4 ps, hold +7.1 ps (met) | `make checks` |
+| Flat timing, inside a tile and across its pins | as above | inside +31.7 / +7.8 ps, pins +75.4 / +16.6 ps | inside +35.8 / +7.1 ps, pins +51.1 / +10.8 ps | inside +143.8 / +7.1 ps, pins +115.9 / +10.8 ps | `make checks` |
+| Port registers' clock spread, top | within the sign-off's bound (5% of the period) | 33.1 ps (bound 47.05) | 31.4 ps at SS (bound 41.65 ps, met) | 31.4 ps (bound 47.05 ps, met) | 155, 158 |
+| Buffer read to tile register | at most 14 cycles | 12 cycles | 12 cycles | 12 cycles | `make checks` |
+| Power, bench workload | given, with the top's own share and leakage | 155.3 mW, own 43.4 mW | 173.1 mW, the top's own 50.5 mW (leakage 1.20 mW), each tile 8.90 mW | 156.1 mW (against 155.3), the top's own 44.8 mW, each tile 7.88 mW | 155, 158 |
+| Static drop | at most 3% per rail, levels summed, at the 1.2 GHz grade's current | tile 0.16%, top 1.03%, summed 0.39% | tile 0.21%, top 1.18%, summed 0.46% (met); with macros at 3.39 mW about 1.20% and 0.47% (estimate) | tile 0.18%, top 1.04%, summed 0.41% | 009, 158, `make checks` |
+| SLVT share | at most 35% per level | tile 6.5%, top 9.3% | tile 5.2% (5.2% without spares), top 19.7% (20.0% without spares) | same layouts | 009, 158 |
+| Tile utilization | 58% +/- 2 points with spares | 60.0% | 59.5% (met, inside the band) | same layout | 009 |
+| Cells, tile | synthesis at most 26,000 | 12,890 synthesized; 15,043 routed without spares, 15,187 with | 12,934 synthesized (at 833 ps); 15,011 routed without spares, 15,155 with | same layout | 007, 009 |
+| Cells, top own | synthesis at most 82,000 | 40,781 synthesized; 63,018 routed without spares, 63,961 with | 42,142 synthesized (at 833 ps); 64,716 routed without spares, 65,660 with | same layout | 155, 158 |
+| Top's own cells and area, release 1.1 targets | at most 56,000 cells, 8,400 um2 | 63,018, 9,002.9 um2 (missed) | 64,716, 9,261.1 um2 without spares (missed; `signoff/pending`) | same layout | 155, 158 |
+| Spare cells | a spare of each kind within 20 um (tile), 30 um (top); at most 2% of area | tile 14.7 um, 0.59%; top 25.4 um, 1.12% | tile 144 within 14.6 um, 0.60%; top 944 within 26.3 um, 1.09% (met) | same layouts | 009, 158, `make checks` |
+| Revision | metal-programmable, reads 0x01 | 0x01; four nets on M4 | 0x01; one net on M4 | same layout | 158 |
+| Metal-only trials | both levels, six sign-off checks each | passed (record 112) | tile: six checks passed, setup +24.3 ps at 833 ps; top: see record 116 | -- | record 116 |
+| Die, outlines, pins, pin order | frozen | 304.128 x 304.560 um; tile 46.656 x 93.420 um | unchanged | unchanged | 009, 158 |
+| Bench throughput | 256 per cycle | 256 | 256 (bench at 833 ps) | 256 | -- |
+| Scan chains | at most 1,000 flops each, flushed | 45 chains, each flushed | 45 chains, 358 to 964 flops, each flushed | same layouts | `make checks` |
+
+## Release 2.0
+
+Release 2.0 is the commit tagged `release-2.0`. It adds the 1.2 GHz
+speed grade: both levels are closed with the core clock at 833 ps
+(`cfg_clk` 1,666 ps) and each level's one layout is signed off at 833 ps
+and at 941 ps, with the same function, latencies, outlines, pins, pin order,
+eight identical tiles, spares, revision cells and metal-only stage as
+release 1.2 (Eisenach-WGU Specification, Section 7.1; integration notes,
+Section 12). The RTL, the bench, the model and the lock are unchanged.
+
+- Grades: one constraint file per mode serves both grades; the period
+  comes from `WGU_CLK_PERIOD_PS`, which each grade's sign-off configuration
+  sets and which the layout flow takes from `flow/common/grades.mk` (the
+  layouts close at 833 ps). The configurations are `wgu_tile` and `wgu`
+  (941 ps) and `wgu_tile_g1200` and `wgu_g1200` (833 ps, with a goal of
+  period_ns at most 0.833), each with its own design file, sign-off folder
+  and rows in `runs/signoff.csv`; the top's tile macro names the tile run
+  of its own grade. The port budgets of the streams, the results and
+  AXI4-Lite stay absolute; the resets and scan ports keep their share of
+  the period. The hand-off views give each grade's functional SDC.
+- Release 1.2's layouts timed at 833 ps missed by 76.3 ps (tile) and
+  87.5 ps (top) at sign-off (record 113). The tile closed with synthesis at
+  833 ps once its flow constraints gave `scan_en` ten cycles, as the top's
+  do: at 833 ps the scan enable's one-cycle budget had made 3,754 scan
+  pins the repair's work (run 009). The top closed with synthesis at
+  833 ps, SLVT on the cells of the worst paths before each repair, a copy of
+  the job queue's entry clock gate, which the core reset opens from its pin,
+  and a routed hold aim of 9 ps (runs 156 to 158, record 114). No RTL
+  change was needed; the first-edge reset endpoints close in the layout.
+  The worst paths at 833 ps are in record 115.
+- The summed static drop with each buffer macro at 3.39 mW, its
+  specification's 3 mW scaled to 833 ps, is about 0.47% (1.20% at the top's worst point), each drop scaled with the block's total power, 176.2 against 173.1 mW; no run was made with the scaled figure (an estimate;
+  the sign-off counts 3 mW at both grades).
+
+The four whole sign-off runs with `--record` on the design, flow and view
+files of commit f162696 gave SIGNOFF PASS: `wgu_tile_g1200` and `wgu_tile`
+with 28 checks each, `wgu_g1200` and `wgu` with 30 each
+(`runs/signoff_*.txt`); `runs/signoff.csv` holds their figures, each
+grade under its own name. `make checks` on those runs passed all 11 own
+checks, flat timing and the summed drop at both grades. The figures of
+release 2.0 in the table are those of these runs.
+
+Closed: both levels at both grades with SIGNOFF PASS; setup, hold and flat
+timing bars of both grades; port-register clock spread; feeder latency;
+power and drop given per grade; SLVT share, utilization, spares and
+revision on the new layouts; the metal-only trials on the new layouts.
+
+Open items and weaknesses:
+
+- The top's own cells (64,716 without spares against 56,000) and cell area
+  (9,261.1 um2 against 8,400 um2) miss release 1.1's targets further than
+  release 1.2 did: synthesis at 833 ps gave 1,345 cells more, and the
+  layout some 350 more (`signoff/pending`, record 114).
+- The sign-off's rtl check passed at both tile grades, but 24 of 11,596
+  compare points (column out_magnitude bits) rest on 20,000 random cycles,
+  not on a proof; the equiv check and the flow's equivalence check proved
+  the tile.
+- Hold at FF is +7.8 ps at the top and +6.1 ps in the tile at sign-off; the tile's closest hold paths are at its input ports, with 0 ps of hold budget.
+- The SLVT share of the top rose from 9.3% to 19.7% and the tile's and
+  top's power rose with the faster clock and the faster cells (integration
+  notes, Section 12).
+- The metal-only tile trial took the tile's worst setup at sign-off from
+  +35.9 to +24.3 ps at 833 ps: its spares stand 11 um from the register.
+- Unchanged from release 1.2: the metal-only stage reroutes each touched
+  net whole; the top trial's frozen check counts the revision tie cells left
+  without a net as removed; mutants 20, 93 and 97 and the tile side of 99
+  rest on reading; the buffer macro has a typical-only view and no GDS and
+  its simulation model ORs writes; the tile's Liberty views are timed on the
+  flow's extraction; no chip-level run exists.
+
+To rebuild release 1.2, check out its commit and build it in an empty
+build folder: `git checkout f9c1589 && make signoff`. Releases 1.1 and 1.0
+the same way: `git checkout 5ce91ec && make signoff`, `git checkout 5951cc9
+&& make signoff`.
 
 ## Release 1.2
 
@@ -224,11 +299,12 @@ the ASAP7 platform files of the installed OpenROAD flow.
 | `make top` | the top to GDS on the tile's views |
 | `make views` | the hand-off views of both levels (Views) |
 | `make pictures` | the floorplan pictures of both levels, copied to `runs/` |
-| `make signoff` | every level from a clean checkout to GDS with its views, then `signoff` on the tile and the top, then the own checks |
-| `make checks` | the own checks: scan shift, reset with unknowns, feeder latency, utilization, SLVT share, summed static drop, flat timing, the hand-off LEF against the layouts, spare reach and the revision |
+| `make signoff` | every level from a clean checkout to GDS with its views, then `signoff` on the tile at both grades (`wgu_tile`, `wgu_tile_g1200`), the top at both grades (`wgu`, `wgu_g1200`), then the own checks |
+| `make checks` | the own checks: scan shift, reset with unknowns, feeder latency, utilization, SLVT share, summed static drop and flat timing at each grade, the hand-off LEF against the layouts, spare reach and the revision |
+| `make tile-endpoints`, `make top-endpoints` | every setup endpoint of a level's final database under `ENDPOINT_SLACK_PS`, timed in the flow at the layout grade, sorted into classes of paths (records 113 and 114) |
 | `make trial-tile`, `make trial-top` | the metal-only trials on copies of the released layouts, each in its own build folder; `make trial-tile-signoff` and `make trial-top-signoff` judge them |
 | `make tests` | the reference model against its hand-worked cases, and the unit benches of the configuration block, the feeder pipelines, the tile (`COLUMNS` 2 and 1) and a two-job smoke run of the top, and the formal proofs that answer surviving mutants (`tests/formal`) |
-| `make ci` | the test command, which CI runs through `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks at both levels, the flow through placement with its early sign-off, and `make tests` |
+| `make ci` | the test command, which CI runs through `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks at both levels, the lock, design and bench checks of the 1.2 GHz grade's configurations, the flow through placement with its early sign-off, and `make tests` |
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the
 content of its inputs changes. The documents are in `doc/`: the
