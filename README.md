@@ -47,7 +47,7 @@ its sign-off figures come from the four whole runs with `--record`
 
 ## Release 2.0
 
-Release 2.0 is the commit tagged `release-2.0`. It adds the 1.2 GHz
+Release 2.0 is commit a8d6c5c (tag `release-2.0`). It adds the 1.2 GHz
 speed grade: both levels are closed with the core clock at 833 ps
 (`cfg_clk` 1,666 ps) and each level's one layout is signed off at 833 ps
 and at 941 ps, with the same function, latencies, outlines, pins, pin order,
@@ -86,6 +86,18 @@ with 28 checks each, `wgu_g1200` and `wgu` with 30 each
 grade under its own name. `make checks` on those runs passed all 11 own
 checks, flat timing and the summed drop at both grades. The figures of
 release 2.0 in the table are those of these runs.
+
+After the release commit: `signoff run --release` passed for the tile at
+both grades on release 2.0's files, `wgu_tile_g1200` and `wgu_tile` with
+29 checks each, the record compared with `runs/signoff.csv`
+(`runs/release_wgu_tile_g1200.txt`, `runs/release_wgu_tile.txt`; release
+1.2's excerpts are in the history of `runs/` at 1338f3a). In a clean clone
+of a8d6c5c with an empty build folder, the lock compared, `make signoff`
+rebuilt both levels and gave SIGNOFF PASS for `wgu_tile` and
+`wgu_tile_g1200` (29 checks each); its top runs and the release bars of the top at both grades were still running at this commit. A dry run of `.ci/run` on
+a8d6c5c in a fresh clone with an empty HOME ran to its end with every
+check, test and proof passing, in 2,706 s beside three sign-off runs of
+the top (about 15 minutes alone for release 1.2).
 
 Closed: both levels at both grades with SIGNOFF PASS; setup, hold and flat
 timing bars of both grades; port-register clock spread; feeder latency;
