@@ -40,7 +40,7 @@ its sign-off figures come from the four whole runs with `--record`
 | Top's own cells and area, release 1.1 targets | at most 56,000 cells, 8,400 um2 | 63,018, 9,002.9 um2 (missed) | 64,716, 9,261.1 um2 without spares (missed; `signoff/pending`) | same layout | 155, 158 |
 | Spare cells | a spare of each kind within 20 um (tile), 30 um (top); at most 2% of area | tile 14.7 um, 0.59%; top 25.4 um, 1.12% | tile 144 within 14.6 um, 0.60%; top 944 within 26.3 um, 1.09% (met) | same layouts | 009, 158, `make checks` |
 | Revision | metal-programmable, reads 0x01 | 0x01; four nets on M4 | 0x01; one net on M4 | same layout | 158 |
-| Metal-only trials | both levels, six sign-off checks each | passed (record 112) | tile: six checks passed, setup +24.3 ps at 833 ps; top: see record 116 | -- | record 116 |
+| Metal-only trials | both levels, six sign-off checks each | passed (record 112) | tile: six checks passed, setup +24.3 ps at 833 ps; top: patch applied (9 nets, M2 to M7, flow slack unchanged), frozen and equiv passed, slack, routing, drc and lvs not finished (open, record 116) | -- | record 116 |
 | Die, outlines, pins, pin order | frozen | 304.128 x 304.560 um; tile 46.656 x 93.420 um | unchanged | unchanged | 009, 158 |
 | Bench throughput | 256 per cycle | 256 | 256 (bench at 833 ps) | 256 | -- |
 | Scan chains | at most 1,000 flops each, flushed | 45 chains, each flushed | 45 chains, 358 to 964 flops, each flushed | same layouts | `make checks` |
@@ -118,6 +118,9 @@ Open items and weaknesses:
 - The SLVT share of the top rose from 9.3% to 19.7% and the tile's and
   top's power rose with the faster clock and the faster cells (integration
   notes, Section 12).
+- The top trial's sign-off at 833 ps is open: three times the machine ran
+  out of memory beside the release's top runs and killed it after its
+  frozen and equivalence checks had passed (record 116).
 - The metal-only tile trial took the tile's worst setup at sign-off from
   +35.9 to +24.3 ps at 833 ps: its spares stand 11 um from the register.
 - Unchanged from release 1.2: the metal-only stage reroutes each touched
