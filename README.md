@@ -94,7 +94,7 @@ both grades on release 2.0's files, `wgu_tile_g1200` and `wgu_tile` with
 1.2's excerpts are in the history of `runs/` at 1338f3a). In a clean clone
 of a8d6c5c with an empty build folder, the lock compared, `make signoff`
 rebuilt both levels and gave SIGNOFF PASS for `wgu_tile` and
-`wgu_tile_g1200` (29 checks each); its top run of the 1.0625 GHz grade gave SIGNOFF PASS `wgu` with 31 checks (levels and record included); the top run of the 1.2 GHz grade and the own checks were still running at this commit. The release bars passed for the top at 833 ps, `wgu_g1200` with 31 checks (`runs/release_wgu_g1200.txt`). The top's release bars at 941 ps (`signoff run signoff/wgu.toml --release`) were not run: two top runs beside each other take about 100 minutes on this machine, and the clean clone's run was given the time; the whole run of `wgu` with `--record` and the clean clone's run of `wgu` passed on the same files. A dry run of `.ci/run` on
+`wgu_tile_g1200` (29 checks each); its top run of the 1.0625 GHz grade gave SIGNOFF PASS `wgu` with 31 checks (levels and record included); the top run of the 1.2 GHz grade had passed 22 checks (bench, coverage, mutants, gatesim, power, equivalence, layout and deck checks among them), with none failed, and was still running its timing, clock and level checks, with the own checks after it, when this commit was made at the end of the session (`runs/make_signoff.txt`); its end is not recorded. The release bars passed for the top at 833 ps, `wgu_g1200` with 31 checks (`runs/release_wgu_g1200.txt`). The top's release bars at 941 ps (`signoff run signoff/wgu.toml --release`) were not run: two top runs beside each other take about 100 minutes on this machine, and the clean clone's run was given the time; the whole run of `wgu` with `--record` and the clean clone's run of `wgu` passed on the same files. A dry run of `.ci/run` on
 a8d6c5c in a fresh clone with an empty HOME ran to its end with every
 check, test and proof passing, in 2,706 s beside three sign-off runs of
 the top (about 15 minutes alone for release 1.2).
@@ -118,6 +118,10 @@ Open items and weaknesses:
 - The SLVT share of the top rose from 9.3% to 19.7% and the tile's and
   top's power rose with the faster clock and the faster cells (integration
   notes, Section 12).
+- The clean clone's `make signoff` had not ended at the last commit: its
+  `wgu_g1200` run (the whole recorded run of `wgu_g1200` passed on the
+  same files, and so did its release-bar run) and the own checks after it
+  are not recorded from the clone.
 - `signoff run signoff/wgu.toml --release` (the top at 941 ps) was not run
   for release 2.0 (time); the three other release-bar runs passed.
 - The top trial's sign-off at 833 ps is open: three times the machine ran
