@@ -30,8 +30,8 @@ Setup at SS, sign-off, release, trial  +35.9, +24.3 ps              not run to i
 Hold at FF, sign-off, release, trial   +6.1, +6.1 ps                not run to its end
 Stage run time (of which the router)   5 s (1 s)                    33 s (5 s)
 Router markers, wiring faults          0, 0                         0, 0
-Sign-off, six checks                   PASS (frozen, equiv, slack,  frozen and equiv passed;
-                                       routing, drc, lvs)           the run was killed (below)
+Sign-off, six checks                   PASS (frozen, equiv, slack,  PASS (frozen, equiv, slack,
+                                       routing, drc, lvs)           routing, drc, lvs)
 =====================================  ===========================  ===========================
 
 Beside record 112's trials on release 1.2 (tile: 5 nets, M2 to M6, 3 s;
@@ -43,11 +43,15 @@ release's +35.9 ps, still above the grade's +10 ps. The tile's sign-off excerpt
 is ``runs/trial_wgu_tile_g1200.txt``; record 112's excerpts of release
 1.2 are kept as they were.
 
-The top trial's sign-off (``make trial-top-signoff``) was started three
-times beside the release's whole sign-off runs of the top, and each time
-the machine ran out of memory and killed it: its frozen check (4 of 4
-items) and its equivalence check (6 of 6) passed in the runs that reached
-them, and slack, routing, drc and lvs did not finish. Its flow figures in
-the table are the layout flow's own. The top trial's sign-off at 833 ps is
-therefore open: it needs a run on a machine without the release's runs
-beside it.
+The top trial's sign-off (``make trial-top-signoff``) was first started
+three times beside the release's whole sign-off runs of the top, and each
+time the machine ran out of memory and killed it after its frozen check (4
+of 4 items) and its equivalence check (6 of 6) had passed. Run again with
+one other sign-off run beside it (the machine's memory in use peaked at
+about 37 GB of 47 GB), the trial stage was redone from the same inputs
+with the same figures (9 nets, 33 s, flow slack +21.1 / +9.1 ps,
+configuration bench passed) and the six checks passed in 1,676 s: frozen,
+equiv, slack, routing, drc and lvs. The trial's sign-off slack is that of
+the release layout, +15.2 ps setup at SS and +7.8 ps hold at FF at 833 ps:
+the patched paths are not the top's worst. The top's sign-off excerpt is
+``runs/trial_wgu_g1200.txt``.

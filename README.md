@@ -40,7 +40,7 @@ its sign-off figures come from the four whole runs with `--record`
 | Top's own cells and area, release 1.1 targets | at most 56,000 cells, 8,400 um2 | 63,018, 9,002.9 um2 (missed) | 64,716, 9,261.1 um2 without spares (missed; `signoff/pending`) | same layout | 155, 158 |
 | Spare cells | a spare of each kind within 20 um (tile), 30 um (top); at most 2% of area | tile 14.7 um, 0.59%; top 25.4 um, 1.12% | tile 144 within 14.6 um, 0.60%; top 944 within 26.3 um, 1.09% (met) | same layouts | 009, 158, `make checks` |
 | Revision | metal-programmable, reads 0x01 | 0x01; four nets on M4 | 0x01; one net on M4 | same layout | 158 |
-| Metal-only trials | both levels, six sign-off checks each | passed (record 112) | tile: six checks passed, setup +24.3 ps at 833 ps; top: patch applied (9 nets, M2 to M7, flow slack unchanged), frozen and equiv passed, slack, routing, drc and lvs not finished (open, record 116) | -- | record 116 |
+| Metal-only trials | both levels, six sign-off checks each | passed (record 112) | tile: six checks passed, setup +24.3 ps at 833 ps; top: six checks passed (9 nets, M2 to M7), setup +15.2 ps and hold +7.8 ps at 833 ps, unchanged (record 116) | -- | record 116 |
 | Die, outlines, pins, pin order | frozen | 304.128 x 304.560 um; tile 46.656 x 93.420 um | unchanged | unchanged | 009, 158 |
 | Bench throughput | 256 per cycle | 256 | 256 (bench at 833 ps) | 256 | -- |
 | Scan chains | at most 1,000 flops each, flushed | 45 chains, each flushed | 45 chains, 358 to 964 flops, each flushed | same layouts | `make checks` |
@@ -89,20 +89,39 @@ release 2.0 in the table are those of these runs.
 
 After the release commit: `signoff run --release` passed for the tile at
 both grades on release 2.0's files, `wgu_tile_g1200` and `wgu_tile` with
-29 checks each, the record compared with `runs/signoff.csv`
-(`runs/release_wgu_tile_g1200.txt`, `runs/release_wgu_tile.txt`; release
-1.2's excerpts are in the history of `runs/` at 1338f3a). In a clean clone
-of a8d6c5c with an empty build folder, the lock compared, `make signoff`
-rebuilt both levels and gave SIGNOFF PASS for `wgu_tile` and
-`wgu_tile_g1200` (29 checks each); its top run of the 1.0625 GHz grade gave SIGNOFF PASS `wgu` with 31 checks (levels and record included); the top run of the 1.2 GHz grade had passed 22 checks (bench, coverage, mutants, gatesim, power, equivalence, layout and deck checks among them), with none failed, and was still running its timing, clock and level checks, with the own checks after it, when this commit was made at the end of the session (`runs/make_signoff.txt`); its end is not recorded. The release bars passed for the top at 833 ps, `wgu_g1200` with 31 checks (`runs/release_wgu_g1200.txt`). The top's release bars at 941 ps (`signoff run signoff/wgu.toml --release`) were not run: two top runs beside each other take about 100 minutes on this machine, and the clean clone's run was given the time; the whole run of `wgu` with `--record` and the clean clone's run of `wgu` passed on the same files. A dry run of `.ci/run` on
+29 checks each, and for the top at 833 ps, `wgu_g1200` with 31 checks, the
+record compared with `runs/signoff.csv` (`runs/release_wgu_tile_g1200.txt`,
+`runs/release_wgu_tile.txt`, `runs/release_wgu_g1200.txt`; release 1.2's
+excerpts are in the history of `runs/` at 1338f3a). The top's release bars at 941 ps
+(`signoff run signoff/wgu.toml --release`) were running when this was
+committed; their result is not yet recorded.
+
+In a clean clone of a8d6c5c with an empty build folder, the lock compared,
+`make signoff` rebuilt both levels and gave SIGNOFF PASS for `wgu_tile` and
+`wgu_tile_g1200` (29 checks each) and `wgu` (31 checks). The session that
+ran it ended during its `wgu_g1200` run (22 checks passed, none failed);
+the rest of `make signoff` was then run in the same clone, on the build
+folder as it had been left: `make top-signoff-g1200` gave SIGNOFF PASS
+`wgu_g1200` with 31 checks (levels, goals and record included) in 67
+minutes, and `make checks` passed all 11 own checks, flat timing and the
+summed drop at both grades (`runs/make_signoff.txt`). A dry run of `.ci/run` on
 a8d6c5c in a fresh clone with an empty HOME ran to its end with every
 check, test and proof passing, in 2,706 s beside three sign-off runs of
 the top (about 15 minutes alone for release 1.2).
 
+The metal-only trials ran on copies of release 2.0's layouts, judged at
+833 ps (record 116): each passed its six sign-off checks (frozen, equiv,
+slack, routing, drc, lvs; `runs/trial_wgu_tile_g1200.txt`,
+`runs/trial_wgu_g1200.txt`). The top trial's sign-off was killed three
+times by the machine running out of memory beside the release's top runs,
+and passed when run with one other sign-off beside it.
+
 Closed: both levels at both grades with SIGNOFF PASS; setup, hold and flat
 timing bars of both grades; port-register clock spread; feeder latency;
 power and drop given per grade; SLVT share, utilization, spares and
-revision on the new layouts; the metal-only trials on the new layouts.
+revision on the new layouts; the metal-only trials on the new layouts, six
+sign-off checks each; `make signoff` of the release commit in a clean
+clone, in two parts (below).
 
 Open items and weaknesses:
 
@@ -118,15 +137,11 @@ Open items and weaknesses:
 - The SLVT share of the top rose from 9.3% to 19.7% and the tile's and
   top's power rose with the faster clock and the faster cells (integration
   notes, Section 12).
-- The clean clone's `make signoff` had not ended at the last commit: its
-  `wgu_g1200` run (the whole recorded run of `wgu_g1200` passed on the
-  same files, and so did its release-bar run) and the own checks after it
-  are not recorded from the clone.
-- `signoff run signoff/wgu.toml --release` (the top at 941 ps) was not run
-  for release 2.0 (time); the three other release-bar runs passed.
-- The top trial's sign-off at 833 ps is open: three times the machine ran
-  out of memory beside the release's top runs and killed it after its
-  frozen and equivalence checks had passed (record 116).
+- `signoff run signoff/wgu.toml --release` (the top at 941 ps) had not
+  ended at this commit; the three other release-bar runs passed.
+- The clean clone's `make signoff` ran in two parts, since the session
+  that started it ended during its last sign-off run: the rest was run in
+  the same clone on the build folder as it was left, not from an empty one.
 - The metal-only tile trial took the tile's worst setup at sign-off from
   +35.9 to +24.3 ps at 833 ps: its spares stand 11 um from the register.
 - Unchanged from release 1.2: the metal-only stage reroutes each touched
