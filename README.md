@@ -22,8 +22,8 @@ its sign-off figures come from the four whole runs with `--record`
 
 | Target | Specification | Release 1.2 (f9c1589), 941 ps | Release 2.0, 1.2 GHz grade (833 ps) | Release 2.0, 1.0625 GHz grade (941 ps) | Runs |
 |---|---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; release bars passed | SIGNOFF PASS, 28 checks (`wgu_tile_g1200`) | SIGNOFF PASS, 28 checks (`wgu_tile`) | 007, 009 |
-| Sign-off, top | SIGNOFF PASS, release bars | SIGNOFF PASS, 31 checks; release bars passed | SIGNOFF PASS, 30 checks (`wgu_g1200`) | SIGNOFF PASS, 30 checks (`wgu`) | 155, 158 |
+| Sign-off, tile | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; release bars passed | SIGNOFF PASS, 28 checks (`wgu_tile_g1200`); release bars passed (29) | SIGNOFF PASS, 28 checks (`wgu_tile`); release bars passed (29) | 007, 009 |
+| Sign-off, top | SIGNOFF PASS, release bars | SIGNOFF PASS, 31 checks; release bars passed | SIGNOFF PASS, 30 checks (`wgu_g1200`); release bars passed (31) | SIGNOFF PASS, 30 checks (`wgu`); release bars passed (31) | 155, 158 |
 | Setup at SS, tile | 833 ps: +10 ps; 941 ps: +25 ps | +31.7 ps | +35.9 ps (met) | +143.9 ps (met) | 007, 009 |
 | Setup at SS, top | 833 ps: +10 ps; 941 ps: +25 ps | +39.3 ps | +15.2 ps (met) | +69.2 ps (met) | 155, 158 |
 | Hold at FF | +5 ps at each level | tile +7.7, top +5.9 ps | tile +6.1, top +7.8 ps (met) | tile +6.1, top +7.8 ps (met) | 009, 158 |
@@ -89,12 +89,11 @@ release 2.0 in the table are those of these runs.
 
 After the release commit: `signoff run --release` passed for the tile at
 both grades on release 2.0's files, `wgu_tile_g1200` and `wgu_tile` with
-29 checks each, and for the top at 833 ps, `wgu_g1200` with 31 checks, the
-record compared with `runs/signoff.csv` (`runs/release_wgu_tile_g1200.txt`,
-`runs/release_wgu_tile.txt`, `runs/release_wgu_g1200.txt`; release 1.2's
-excerpts are in the history of `runs/` at 1338f3a). The top's release bars at 941 ps
-(`signoff run signoff/wgu.toml --release`) were running when this was
-committed; their result is not yet recorded.
+29 checks each, and for the top at both grades, `wgu_g1200` and `wgu` with
+31 checks each, the record compared with `runs/signoff.csv`
+(`runs/release_wgu_tile_g1200.txt`, `runs/release_wgu_tile.txt`,
+`runs/release_wgu_g1200.txt`, `runs/release_wgu.txt`; release 1.2's
+excerpts are in the history of `runs/` at 1338f3a).
 
 In a clean clone of a8d6c5c with an empty build folder, the lock compared,
 `make signoff` rebuilt both levels and gave SIGNOFF PASS for `wgu_tile` and
@@ -116,7 +115,7 @@ slack, routing, drc, lvs; `runs/trial_wgu_tile_g1200.txt`,
 times by the machine running out of memory beside the release's top runs,
 and passed when run with one other sign-off beside it.
 
-Closed: both levels at both grades with SIGNOFF PASS; setup, hold and flat
+Closed: both levels at both grades with SIGNOFF PASS and release bars; setup, hold and flat
 timing bars of both grades; port-register clock spread; feeder latency;
 power and drop given per grade; SLVT share, utilization, spares and
 revision on the new layouts; the metal-only trials on the new layouts, six
@@ -137,8 +136,6 @@ Open items and weaknesses:
 - The SLVT share of the top rose from 9.3% to 19.7% and the tile's and
   top's power rose with the faster clock and the faster cells (integration
   notes, Section 12).
-- `signoff run signoff/wgu.toml --release` (the top at 941 ps) had not
-  ended at this commit; the three other release-bar runs passed.
 - The clean clone's `make signoff` ran in two parts, since the session
   that started it ended during its last sign-off run: the rest was run in
   the same clone on the build folder as it was left, not from an empty one.
