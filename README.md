@@ -96,14 +96,13 @@ both grades on release 2.0's files, `wgu_tile_g1200` and `wgu_tile` with
 excerpts are in the history of `runs/` at 1338f3a).
 
 In a clean clone of a8d6c5c with an empty build folder, the lock compared,
-`make signoff` rebuilt both levels and gave SIGNOFF PASS for `wgu_tile` and
-`wgu_tile_g1200` (29 checks each) and `wgu` (31 checks). The session that
-ran it ended during its `wgu_g1200` run (22 checks passed, none failed);
-the rest of `make signoff` was then run in the same clone, on the build
-folder as it had been left: `make top-signoff-g1200` gave SIGNOFF PASS
-`wgu_g1200` with 31 checks (levels, goals and record included) in 67
-minutes, and `make checks` passed all 11 own checks, flat timing and the
-summed drop at both grades (`runs/make_signoff.txt`). A dry run of `.ci/run` on
+`make signoff` ran whole in 3 h 33 min (beside the top's release-bar run):
+it rebuilt both levels and their views and gave SIGNOFF PASS `wgu_tile`
+and `wgu_tile_g1200` (29 checks each), `wgu` and `wgu_g1200` (31 checks
+each, levels, goals and record included), and CHECKS PASS for all 11 own
+checks, flat timing and the summed drop at both grades
+(`runs/make_signoff.txt`). An earlier clone's run, cut in two by the end
+of a session, passed the same way (history of that file at 3f6aedd). A dry run of `.ci/run` on
 a8d6c5c in a fresh clone with an empty HOME ran to its end with every
 check, test and proof passing, in 2,706 s beside three sign-off runs of
 the top (about 15 minutes alone for release 1.2).
@@ -120,7 +119,7 @@ timing bars of both grades; port-register clock spread; feeder latency;
 power and drop given per grade; SLVT share, utilization, spares and
 revision on the new layouts; the metal-only trials on the new layouts, six
 sign-off checks each; `make signoff` of the release commit in a clean
-clone, in two parts (below).
+clone with an empty build folder.
 
 Open items and weaknesses:
 
@@ -136,9 +135,6 @@ Open items and weaknesses:
 - The SLVT share of the top rose from 9.3% to 19.7% and the tile's and
   top's power rose with the faster clock and the faster cells (integration
   notes, Section 12).
-- The clean clone's `make signoff` ran in two parts, since the session
-  that started it ended during its last sign-off run: the rest was run in
-  the same clone on the build folder as it was left, not from an empty one.
 - The metal-only tile trial took the tile's worst setup at sign-off from
   +35.9 to +24.3 ps at 833 ps: its spares stand 11 um from the register.
 - Unchanged from release 1.2: the metal-only stage reroutes each touched
