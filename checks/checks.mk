@@ -264,3 +264,31 @@ check-spares:
 	    --clusters $(CHECKS)/spares_wgu.tsv > $(CHECKS)/spares_wgu.log 2>&1 || true
 	@cat $(CHECKS)/spares_wgu.log
 	@$(CHECK_VERDICT) $(CHECKS)/spares_wgu_tile.log "SPARES" && $(CHECK_VERDICT) $(CHECKS)/spares_wgu.log "SPARES"
+
+# ============================================================================
+# Power windows
+# ============================================================================
+# The workload runs under the probe on the simulator that the sign-off's
+# power check uses, because the testbench's random AXI4-Lite timing differs
+# between simulators and moves the windows by a cycle or two. The
+# configurations of the windows are written from its two runs, one at each
+# grade's period.
+POWER_WINDOWS     := build/power_windows
+POWER_WINDOW_RTL   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/wgu_g1200.json'))['files']))")
+
+.PHONY: power-windows
+power-windows:
+	@mkdir -p $(POWER_WINDOWS)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --top-module wgu_tb \
+	    --prefix Vbench -o bench --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+	    --Mdir $(POWER_WINDOWS)/obj -Imodel -Itb -Irtl tests/models/fakeram_256x128.sv \
+	    $(POWER_WINDOW_RTL) model/wgu_model_pkg.sv tb/wgu_tb.sv tests/power/wgu_window_probe.sv \
+	    > $(POWER_WINDOWS)/build.log 2>&1
+	$(MAKE) -s -C $(POWER_WINDOWS)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	    > $(POWER_WINDOWS)/compile.log 2>&1
+	for period in 0.833 0.941; do \
+	    $(POWER_WINDOWS)/obj/bench +verilator+seed+1 +test=workload +period_ns=$$period \
+	        > $(POWER_WINDOWS)/probe_$$period.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) checks/power_windows.py $(POWER_WINDOWS)/probe_0.833.log $(POWER_WINDOWS)/probe_0.941.log
