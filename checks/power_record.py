@@ -734,7 +734,7 @@ def main():
           f"at a {top.figures.get('period_ns', float('nan')) * 1e3:.0f} ps clock")
     print("=" * 78)
     print()
-    print("Sources: " + os.path.abspath(arguments.top_run) + " and " + os.path.abspath(arguments.tile_run) + ".")
+    print("Sources: " + arguments.top_run + " and " + arguments.tile_run + ".")
     print()
 
     def part(label, count, values, fixed_part=0.0):

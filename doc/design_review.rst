@@ -238,3 +238,67 @@ answer them are listed in the following table.
      - The sign-off keeps the specification's 3 mW at both grades, and the
        summed drop is also given with the scaled figure, as an estimate.
      - The summed drop at both figures (README)
+
+3 Release 2.1: Power Recovery
+=============================
+
+The plan of release 2.1 (at least 10% less power on the testbench's
+workload at both grades, on the same outlines and pins) was read against the
+limits, the sign-off's rules on power and mutants, the reset scheme of
+Section 8 of the specification and release 2.0's run records. The findings
+and the runs that answer them are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Run or test
+   * - P1
+     - Every new gate held open in reset from ``rst_n`` would take the pin's
+       416.5 ps budget at 833 ps to gates far from the north edge, while the
+       one gate on the pin (the job queue entry) closes only with a copy
+       and SLVT cells, and the registers that the new gates serve mostly
+       have no reset.
+     - high
+     - A new gate takes the reset of its registers, or none where they have
+       none. All new gates of release 2.1 are of the second kind; the job
+       queue entry gate keeps its copy and SLVT cells.
+     - The first-edge paths counted in each attempt (run record 118)
+   * - P2
+     - The whole-run figure includes the reset, the fill before the first
+       issue and the drain and checks after the last job, so gating idle
+       units can meet the whole-run target while a busy unit saves nothing.
+     - medium
+     - A steady-state window (activation passes 3 to 7, the testbench's own
+       rate window) and an idle window, in configurations of the project's
+       own at both levels and grades, measured on releases 2.0 and 2.1 alike.
+     - ``--only power`` on the windowed configurations (run record 117)
+   * - P3
+     - A windowed top figure counts each tile copy with its own run's power
+       and each buffer macro with the fixed 3 mW, so a top window alone
+       would carry the whole run's tile power.
+     - medium
+     - Each windowed top configuration names the tile run of the same window
+       and grade. The parts are reconciled with the sign-off's total.
+     - The part tables of run record 117, within 1% of the total
+   * - P4
+     - A gate on the tile's ``grad_data_q`` fits neither its input share at
+       833 ps nor its port hold path (0 ps of hold budget), and moving its
+       clock shifts the port registers against the mean.
+     - medium
+     - Port registers stay ungated at both levels. Invalid gradient data is
+       held at the top's column repeater instead.
+     - The tile's port paths in the setup and hold reports; flat timing
+   * - P5
+     - The testbench is locked, an added bench does not count at a release,
+       and each level carries four mutant survivors within the bars, so a
+       new enable that its survivors cannot be caught for fails the level.
+     - medium
+     - ``--only mutants,coverage`` at both levels after each RTL change and
+       before layout; enables written so that a forced-open gate changes the
+       function or only a macro's idle pins.
+     - The mutants check of each level (run record 118)

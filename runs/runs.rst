@@ -140,6 +140,7 @@ unit, spare cells red, wires left out; ``make pictures`` draws it from the final
 - `114 <114-grade-1200-closing.rst>`_: release 2.0, both levels closed at 833 ps (tile runs 008 and 009, top runs 156 to 158).
 - `115 <115-grade-1200-worst-paths.rst>`_: release 2.0, worst setup and hold paths at sign-off at 833 ps.
 - `116 <116-metal-only-trials-2.0.rst>`_: release 2.0, the metal-only trials on the new layouts.
+- `117 <117-power-record-2.0.rst>`_: release 2.0's power by part, unit and kind, its windows, clock trees and gates, and the levers of release 2.1.
 
 The routed top of run 158 (release 2.0) is shown below (tiles and buffer macros named,
 cells coloured by unit, spare cells red, regions and keep-out drawn, wires left out;

@@ -31,7 +31,7 @@ its sign-off figures come from the four whole runs with `--record`
 | Flat timing, inside a tile and across its pins | as above | inside +31.7 / +7.8 ps, pins +75.4 / +16.6 ps | inside +35.8 / +7.1 ps, pins +51.1 / +10.8 ps | inside +143.8 / +7.1 ps, pins +115.9 / +10.8 ps | `make checks` |
 | Port registers' clock spread, top | within the sign-off's bound (5% of the period) | 33.1 ps (bound 47.05) | 31.4 ps at SS (bound 41.65 ps, met) | 31.4 ps (bound 47.05 ps, met) | 155, 158 |
 | Buffer read to tile register | at most 14 cycles | 12 cycles | 12 cycles | 12 cycles | `make checks` |
-| Power, bench workload | given, with the top's own share and leakage | 155.3 mW, own 43.4 mW | 173.1 mW, the top's own 50.5 mW (leakage 1.20 mW), each tile 8.90 mW | 156.1 mW (against 155.3), the top's own 44.8 mW, each tile 7.88 mW | 155, 158 |
+| Power, bench workload | given, with the top's own share and leakage | 155.3 mW, own 43.4 mW | 173.1 mW: the top's own cells 50.5 mW, tiles 8 x 8.90 mW, buffer macros 8 x 6.42 mW (kit model 3.42 mW and the limits' 3 mW, record 117); leakage 1.20 mW (own cells 0.17, macro model 1.03) | 156.1 mW (against 155.3): own cells 44.8 mW, tiles 8 x 7.88 mW, buffer macros 8 x 6.04 mW (3.04 and 3) | 155, 158, record 117 |
 | Static drop | at most 3% per rail, levels summed, at the 1.2 GHz grade's current | tile 0.16%, top 1.03%, summed 0.39% | tile 0.21%, top 1.18%, summed 0.46% (met); with macros at 3.39 mW about 1.20% and 0.47% (estimate) | tile 0.18%, top 1.04%, summed 0.41% | 009, 158, `make checks` |
 | SLVT share | at most 35% per level | tile 6.5%, top 9.3% | tile 5.2% (5.2% without spares), top 19.7% (20.0% without spares) | same layouts | 009, 158 |
 | Tile utilization | 58% +/- 2 points with spares | 60.0% | 59.5% (met, inside the band) | same layout | 009 |
