@@ -481,10 +481,33 @@ are no toggle crossings.
   path enters the ``cfg_clk`` read register. They read one ``clk`` cycle late.
 
 Clock gates (wrapper ``wgu_clock_gate`` around ICGx1_ASAP7_75t_R, test enable
-on ``scan_en``) stop the tiles' gradient registers and result shadow entries,
-the job queue entry and the configuration registers when they are not
-loaded. Every gate is enabled while its domain's reset is asserted, so that
-every gated register sees its synchronous reset.
+on ``scan_en``) stop registers and macros in the cycles in which they keep
+their value. They are listed in the following table. The last two rows are
+added in release 2.1, where the clock of registers and macros that change
+in few of their cycles took most of the power.
+
+======================================  =====  ================================  ===========
+Gated registers or macros               Gates  Open in the cycle that            Reset term
+======================================  =====  ================================  ===========
+Tile gradient registers (bank, slot)    4      loads the slot                    tile reset
+Tile result shadow entry                32     writes the entry                  tile reset
+Job queue entry                         1      takes a job                       ``rst_n``
+Configuration registers                 12     software writes them              ``cfg_rst_n``
+Tile accumulator (32 bits)              32     writes the accumulator            none
+Buffer pair (both macros)               4      reads or writes the pair          none
+======================================  =====  ================================  ===========
+
+A gate over registers with a reset is enabled while the reset that those
+registers take is asserted, so that every gated register sees its
+synchronous reset: the tile's registered reset in the tile, ``rst_n`` only
+at the job queue entry, which belongs to the first-edge group (Section 8.1),
+and ``cfg_rst_n`` in the configuration domain. The accumulators and the
+macros have no reset, and their gates no reset term. An accumulator's gate
+opens from the accumulate stage's registered valid and address, in the
+cycle of the write that the accumulator took before as an enable, so every
+latency stays. A buffer pair's gate opens from the registered macro enable,
+so a macro's clock runs exactly in the cycles in which its enable is
+sampled high, and in no other, and the macro behaves as before.
 
 The top's tree runs from the north clock pin down the channel between tiles 1
 and 2 to the centre of the band, then along the band to the eight tile clock
