@@ -291,6 +291,7 @@ module wgu (
 
   wgu_sram u_act_pair_0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (act_pair_enable[0]),
     .write      (act_pair_write[0]),
     .address    (act_pair_address[0]),
@@ -300,6 +301,7 @@ module wgu (
 
   wgu_sram u_act_pair_1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (act_pair_enable[1]),
     .write      (act_pair_write[1]),
     .address    (act_pair_address[1]),
@@ -350,6 +352,7 @@ module wgu (
 
   wgu_sram u_grad_pair_0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (grad_pair_enable[0]),
     .write      (grad_pair_write[0]),
     .address    (grad_pair_address[0]),
@@ -359,6 +362,7 @@ module wgu (
 
   wgu_sram u_grad_pair_1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (grad_pair_enable[1]),
     .write      (grad_pair_write[1]),
     .address    (grad_pair_address[1]),

@@ -7,6 +7,7 @@ module wgu_fp32_accum #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     in_valid,
   input  logic [$clog2(DEPTH)-1:0] in_address,
   input  logic                     in_first,
@@ -53,12 +54,30 @@ module wgu_fp32_accum #(
   // Accumulators
   // --------------------------------------------------------------------------
 
+  // Each accumulator is written once in every 16 valid blocks (every 32 with
+  // one column), so each has its own clock gate, open only in the cycle of
+  // its write. The accumulators have no reset, and their gates no reset term.
   logic [31:0] accumulator [DEPTH];
 
-  always_ff @(posedge clk) begin
-    if (out_valid) begin
-      accumulator[out_address] <= out_result;
+  for (genvar j = 0; j < DEPTH; j++) begin : accumulator_entry
+    logic        write;
+    logic        gated_clk;
+    logic [31:0] value;
+
+    assign write = out_valid && (out_address == ADDRESS_BITS'(j));
+
+    wgu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= out_result;
     end
+
+    assign accumulator[j] = value;
   end
 
   // --------------------------------------------------------------------------

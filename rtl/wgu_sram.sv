@@ -4,6 +4,7 @@
 
 module wgu_sram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -11,9 +12,21 @@ module wgu_sram (
   output logic [255:0] read_data
 );
 
+  // The macros' clock runs only in the cycles in which the pair is read or
+  // written. enable comes from a register beside the macros, and the macros
+  // have no reset, so the gate has no reset term.
+  logic gated_clk;
+
+  wgu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // Lanes 0 to 7
   fakeram_256x128 u_low (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
@@ -23,7 +36,7 @@ module wgu_sram (
 
   // Lanes 8 to 15
   fakeram_256x128 u_high (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

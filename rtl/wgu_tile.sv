@@ -188,6 +188,7 @@ module wgu_tile #(
     ) u_accum (
       .clk          (clk),
       .rst_n        (reset_n),
+      .scan_en      (scan_en),
       .in_valid     (product_valid),
       .in_address   (product_tag[TAG_BITS-1:2]),
       .in_first     (product_tag[1]),
