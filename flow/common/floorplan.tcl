@@ -64,6 +64,10 @@ set height_steps [expr {int(round($width * $design_aspect / $height_step))}]
 set height       [expr {$height_steps * $height_step}]
 puts [format "outline %.3f x %.3f um for %.1f um2 of cells and %.1f um2 for scan" \
     $width $height $cell_area $scan_area]
+if {[info exists frozen_outline]} {
+    lassign $frozen_outline width height
+    puts [format "outline frozen at %.3f x %.3f um" $width $height]
+}
 
 initialize_floorplan -site $core_site \
     -die_area  [list 0 0 $width $height] \

@@ -14,6 +14,10 @@
 set design_utilization 0.58
 set design_growth      0.10
 set design_aspect      2.0
+
+# The outline was frozen at 46.656 x 93.420 um when the top was floorplanned
+# around it, so a smaller synthesis keeps it.
+set frozen_outline     {46.656 93.420}
 set width_step         1.728
 set height_step        0.540
 set core_site          asap7sc7p5t
@@ -56,12 +60,13 @@ set place_density      0.70
 # Spare cells
 # ----------------------------------------------------------------------------
 # A cluster of the control logic's kinds and a flop on clk, tied by its own
-# tie-low cell, at each point of a 3 x 4 grid. A grid point is at most
-# 14.0 um from any place in the core, which leaves room under the 20 um
-# bound for the spread of a cluster.
+# tie-low cell, at each point of a 4 x 7 grid. A grid point is at most
+# 8.8 um from any place in the core, well under the 20 um bound. The grid
+# was 3 x 4 until the accumulators were gated, which took 1,024 enable
+# multiplexers out of the frozen outline.
 set spare_prefix       spare_tile
 set spare_main_clock   clk
-set spare_grid         {3 4}
+set spare_grid         {4 7}
 set spare_kinds {
   inv1  INVx1_ASAP7_75t_R    inv2  INVx2_ASAP7_75t_R
   buf2  BUFx2_ASAP7_75t_R    buf4  BUFx4_ASAP7_75t_R

@@ -35,6 +35,20 @@ global_route -end_incremental
 puts "port clocks: [llength $port_clock_nets] leaf nets changed"
 
 # ----------------------------------------------------------------------------
+# Job queue entry gate
+# ----------------------------------------------------------------------------
+# The core reset opens this gate from its pin, and the gate's clock pin is
+# reached some 130 ps before the registers' mean. The gate and its copies
+# therefore take the SLVT cell of their size, whose enable setup at SS is
+# about 35 ps shorter than the regular cell's. The flavours share footprint
+# and pins, so nothing moves.
+foreach cell [get_cells -quiet {u_config.u_queue.u_gate_entry.u_icg clone_*_u_config_u_queue_u_gate_entry_u_icg}] {
+  if {[regexp {^(ICG\w+)_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> base]} {
+    replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 # Fill is taken out first, so that new cells find rows, and laid again after.
