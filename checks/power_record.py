@@ -685,6 +685,9 @@ def main():
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
     parser.add_argument("--clock-slew-ps", type=float)
     parser.add_argument("--top-units", type=int, default=0, help="rows of table E per level; 0 prints all")
+    parser.add_argument("--tiles-outside", action="store_true",
+                        help="the top's figure leaves the tiles out (the tile run is not a passing one), "
+                             "so the block's total adds them")
     arguments = parser.parse_args()
 
     tally = Tally()
@@ -726,6 +729,8 @@ def main():
     fixed_w = sum(fixed.get(top.instances[n][0], 0.0) for n in macro_names) * 1e-3
     total = own[3] + copies * tile_figures[3] + liberty_macros[3] + fixed_w
     signoff = top.figures["power_mw"] * 1e-3
+    if arguments.tiles_outside:
+        signoff += copies * tile_figures[3]
     difference = 100.0 * (total - signoff) / signoff
     tile_sum = sum(v[4] for v in tile.instances.values())
     tile_difference = 100.0 * (tile_sum - tile_figures[3]) / tile_figures[3]
@@ -749,11 +754,14 @@ def main():
         ("total", "", mw(own[0] + copies * tile_figures[0] + liberty_macros[0]),
          mw(own[1] + copies * tile_figures[1] + liberty_macros[1]),
          mw(own[2] + copies * tile_figures[2] + liberty_macros[2]), mw(fixed_w), mw(total)),
-        ("sign-off power_mw", "", "", "", "", "", mw(signoff)),
+        ("sign-off power_mw" + (" with the tiles" if arguments.tiles_outside else ""), "", "", "", "", "", mw(signoff)),
         ("difference %", "", "", "", "", "", f"{difference:+.4f}"),
     ]
     table("The total counts each tile copy at its own run's power_mw and each buffer macro "
-          "at its Liberty power plus the fixed part from the limits.",
+          "at its Liberty power plus the fixed part from the limits." +
+          (" The top's own figure leaves the tiles out, since the sign-off takes a hardened "
+           "block's power only from a passing run of it, so they are added to it here."
+           if arguments.tiles_outside else ""),
           ("part", "count", "internal mW", "switching mW", "leakage mW", "fixed mW", "total mW"), rows)
     print(f"Residual: {1e3 * (total - signoff):+.3e} mW ({difference:+.3e} %); "
           f"the tile's instances.tsv sums to {tile_difference:+.3e} % of its power_mw; "
