@@ -86,6 +86,31 @@ Idle       5.741     5.085
 An idle tile still draws 65% of its whole-run power: its clock runs into
 every register in every cycle.
 
+The block's windows are listed in the following table (mW). The sign-off
+takes a hardened block's power only from a passing run of it, so each
+windowed top run counts its tiles at zero; ``checks/power_record.py
+--tiles-outside`` adds eight times the tile window's figure and checks the
+parts against that sum (``runs/power_2.0_*_steady.txt`` and
+``runs/power_2.0_*_idle.txt``; the clock-pin split there takes the whole
+run's clock slew of 43.3 ps, since a power-only run measures none).
+
+==============  ======  ======  ======  ======  ======  ======
+Part            833 ps                  941 ps
+--------------  ----------------------  ----------------------
+                Whole   Steady  Idle    Whole   Steady  Idle
+==============  ======  ======  ======  ======  ======  ======
+Top's own       50.54   58.86   22.68   44.76   52.12   20.10
+Tiles (8)       71.17   79.06   45.93   63.02   70.00   40.68
+Macros, model   27.35   27.57   26.87   24.33   24.53   23.90
+Macros, fixed   24.00   24.00   24.00   24.00   24.00   24.00
+Block           173.06  189.49  119.48  156.10  170.64  108.68
+==============  ======  ======  ======  ======  ======  ======
+
+An idle block draws 69% of its whole-run power at either grade. In the
+idle window the macros' clocks still run (26.9 mW of clock-pin energy), the
+tiles' registers and trees 45.9 mW and the top's own tree and registers
+most of its 22.7 mW.
+
 Units and Kinds
 ===============
 
