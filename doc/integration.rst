@@ -445,28 +445,32 @@ it runs ``clk`` at; nothing inside the block changes.
 Sign-off configurations         ``wgu_tile_g1200``, ``wgu_g1200``   ``wgu_tile``, ``wgu``
 Functional SDC, top             ``wgu_func_g1200.sdc``              ``wgu_func_g1063.sdc``
 Functional SDC, tile            ``wgu_tile_func_g1200.sdc``         ``wgu_tile_func_g1063.sdc``
-Setup at SS, tile               +35.9 ps                            +143.9 ps
-Setup at SS, top                +15.2 ps                            +69.2 ps
-Hold at FF, tile and top        +6.1 ps, +7.8 ps                    +6.1 ps, +7.8 ps
-Port registers' clock spread    31.4 ps at SS (bound 41.65 ps)      31.4 ps at SS (bound 47.05 ps)
-Power, bench workload           173.1 mW, the top's own 50.5 mW     156.1 mW, the top's own 44.8 mW
-Leakage, the top's own cells    1.20 mW                             1.20 mW
-Tile power (each of eight)      8.90 mW                             7.88 mW
-Static drop, top's worst        1.18% (8.23 mV)                     1.04% (7.31 mV)
-Static drop, tile's worst       0.21% (1.45 mV)                     0.18% (1.28 mV)
-Summed at a tile's pins         0.46% (3.24 mV)                     0.41% (2.87 mV)
+Setup at SS, tile               +31.2 ps                            +139.2 ps
+Setup at SS, top                +17.1 ps                        +71.1 ps 
+Hold at FF, tile and top        +5.7 ps, +3.8 ps                 +5.7 ps, +3.8 ps 
+Port registers' clock spread    23.6 ps at SS (bound 41.65 ps)            23.6 ps at SS (bound 47.05 ps)
+Power, whole workload           157.4 mW                        142.2 mW 
+Power, steady state             179.6 mW                        not run 
+Power, idle                     82.3 mW                         not run 
+Top's own cells, whole run      49.7 mW                         44.0 mW 
+Tile power (each of eight)      7.76 mW                             6.87 mW
+Buffer macro (each)             2.70 + 3 mW                     2.41 + 3 mW 
+Static drop, top's worst        1.15% (8.04 mV)                  1.02% (7.14 mV) 
+Static drop, tile's worst       0.21% (1.50 mV)                     0.19% (1.33 mV)
+Summed at a tile's pins         0.42% (2.94 mV)                   0.37% (2.60 mV)
 ==============================  ==================================  ==================================
 
-The figures come from the four whole sign-off runs with ``--record`` on the
-files of commit f162696 (``runs/signoff_wgu_tile_g1200.txt``,
-``runs/signoff_wgu_tile.txt``, ``runs/signoff_wgu_g1200.txt``,
-``runs/signoff_wgu.txt``) and the summed drop from ``make checks``. The
-power is that of the bench's workload at each grade's period, with each
-buffer macro at the specification's 3 mW at both grades; scaled to 833 ps a
-macro would draw about 3.39 mW, and the summed drop with that figure is
-about 1.20% at the top's worst point and 0.47% summed (an estimate:
-each drop scaled with the block's total power, 176.2 against 173.1 mW; no
-run was made with the scaled figure).
+The figures are those of release 2.1 (tile run 010, top run 160), from
+the four whole sign-off runs with ``--record`` (``runs/signoff_*.txt``),
+the windowed power runs (``runs/power_2.1_*.txt``, each top window with its
+tiles added by ``checks/power_record.py``) and ``make checks``. The power is
+that of the testbench's workload at each grade's period. The steady-state
+figure (activation passes 3 to 7) is what the chip should plan for a busy
+unit, and the idle figure (both clocks running, no job) for an idle one.
+Each buffer macro counts with its model's clock-pin energy, which its new
+clock gate stops in the cycles without an access, and with the limits'
+3 mW, which the sign-off adds to the model; the drop is computed at that
+power (Eisenach-WGU Specification, Section 10.1).
 
 The port budgets of Section 7 are absolute at both grades for the operand
 streams (423 ps), the result stream (376 ps) and AXI4-Lite with ``irq``

@@ -484,7 +484,7 @@ Clock gates (wrapper ``wgu_clock_gate`` around ICGx1_ASAP7_75t_R, test enable
 on ``scan_en``) stop registers and macros in the cycles in which they keep
 their value. They are listed in the following table. The last two rows are
 added in release 2.1, where the clock of registers and macros that change
-in few of their cycles took most of the power.
+in few of their cycles took most of the power (Section 10.1).
 
 ======================================  =====  ================================  ===========
 Gated registers or macros               Gates  Open in the cycle that            Reset term
@@ -668,6 +668,39 @@ Summed at a tile's pins            2.67 mV (0.38%)              ``make checks``
 Both levels are within their shares, and the sum is 0.38% of 0.7 V against
 the 3% limit. The buffer macros' power comes from their typical-only view,
 so the top's figures are estimates.
+
+10.1 Power Consumption
+----------------------
+
+The block's power is the sign-off's figure on the testbench's workload at
+TT, at each grade's period. It is given for the whole workload run, for its
+steady state (activation passes 3 to 7, the testbench's own rate window,
+1,024 cycles) and for its idle tail (both clocks running, no job in
+flight). The steady-state figure is what the chip should expect of a busy
+unit, the idle figure what it should expect of an idle one. The parts of
+release 2.1 are listed in the following table (mW); the top's windows at
+941 ps were not run, and their tile figures are the tile's own runs.
+
+==================  =======  =======  =======  =======  =======  =======
+Part                833 ps                     941 ps
+------------------  -------------------------  -------------------------
+                    Whole    Steady   Idle     Whole    Steady   Idle
+==================  =======  =======  =======  =======  =======  =======
+Top's own cells     49.67    57.84    22.29    43.99    --       --   
+Tiles (8)           62.05    70.14    34.94    54.94    62.10    30.95 
+Macros, model       21.63    27.60    1.03     19.26    --       --   
+Macros, fixed       24.00    24.00    24.00    24.00    24.00    24.00
+Block               157.35   179.58   82.27    142.19   --       --   
+==================  =======  =======  =======  =======  =======  =======
+
+The sign-off adds the specification's 3 mW per buffer macro to the
+macro's own model, whose power is its clock-pin energy, so each macro
+counts twice in part. Most of the power is clock: register clock pins and
+clock trees are about 60% of a tile and 40% of the top's own cells. The
+clock gates of Section 7 therefore stop the tile's accumulator words, each
+written in one valid cycle of sixteen, and the buffer macros' clocks in
+the cycles without an access. An idle block still runs its clocks into the
+ungated registers of the feeder, the tiles' pipelines and the top's tree.
 
 11 Floorplan
 ============

@@ -119,7 +119,7 @@ Records
 - `007 <007-own-checks-seen-failing.rst>`_: the own checks seen to fail.
 - `008 <008-tile-worst-paths.rst>`_: tile, worst setup and hold paths at sign-off.
 
-The routed tile of run 009 (release 2.0) is shown below (cells coloured by
+The routed tile of run 010 (release 2.1) is shown below (cells coloured by
 unit, spare cells red, wires left out; ``make pictures`` draws it from the final DEF).
 
 .. image:: wgu_tile.png
@@ -141,8 +141,10 @@ unit, spare cells red, wires left out; ``make pictures`` draws it from the final
 - `115 <115-grade-1200-worst-paths.rst>`_: release 2.0, worst setup and hold paths at sign-off at 833 ps.
 - `116 <116-metal-only-trials-2.0.rst>`_: release 2.0, the metal-only trials on the new layouts.
 - `117 <117-power-record-2.0.rst>`_: release 2.0's power by part, unit and kind, its windows, clock trees and gates, and the levers of release 2.1.
+- `118 <118-power-recovery.rst>`_: release 2.1, power recovery attempts (tile run 010, top runs 159 to 162).
+- `119 <119-release-2.1-paths-and-windows.rst>`_: release 2.1, worst paths at 833 ps, power windows and the tile's trial.
 
-The routed top of run 158 (release 2.0) is shown below (tiles and buffer macros named,
+The routed top of run 160 (release 2.1) is shown below (tiles and buffer macros named,
 cells coloured by unit, spare cells red, regions and keep-out drawn, wires left out;
 ``make pictures`` draws it from the final DEF).
 

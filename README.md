@@ -8,42 +8,117 @@ multiply-accumulates per cycle. It is hardened in ASAP7 as a feeder top
 `wgu` with eight buffer macros and eight identical tiles `wgu_tile`, in two
 speed grades on the same layouts: 1.2 GHz (833 ps) and 1.0625 GHz (941 ps).
 
-<img src="runs/wgu.png" width="380" alt="Floorplan of the routed top (run 158, release 2.0): eight tiles and eight buffer macros named, cells coloured by unit, spare cells red, placement regions dashed, keep-out hatched">
+<img src="runs/wgu.png" width="380" alt="Floorplan of the routed top (run 160, release 2.1): eight tiles and eight buffer macros named, cells coloured by unit, spare cells red, placement regions dashed, keep-out hatched">
 
-The table gives every target of the specification and the project's own
-release targets against the measured results of release 1.2 and of release
-2.0 at each speed grade. Each figure names the run in `runs/runs.rst` that
-made it. Sign-off figures are at SS (setup) and FF (hold) with 5% OCV on
-extracted wires. Figures that depend on the buffer macro rest on its
-typical-only view and are estimates. Cell figures say whether they count
-spare cells. Release 2.0's layouts are tile run 009 and top run 158, and
-its sign-off figures come from the four whole runs with `--record`
-(`runs/signoff_*.txt`, `runs/signoff.csv`).
+The table gives every target of the specification and of release 2.1
+against the measured results of release 2.0 and release 2.1 at each speed
+grade. Each figure names the run in `runs/runs.rst` that made it. Sign-off
+figures are at SS (setup) and FF (hold) with 5% OCV on extracted wires.
+Figures that depend on the buffer macro rest on its typical-only view and
+are estimates. Release 2.0's layouts are tile run 009 and top run 158,
+release 2.1's tile run 010 and top run 160; each release's sign-off figures
+come from its four whole runs with `--record` (`runs/signoff_*.txt` and
+`runs/signoff.csv` hold release 2.1's; release 2.0's are in their history
+at 335ed1e). Power is the sign-off's on the testbench's workload at TT;
+each buffer macro counts with its model's clock-pin energy and the limits'
+3 mW (record 117).
 
-| Target | Specification | Release 1.2 (f9c1589), 941 ps | Release 2.0, 1.2 GHz grade (833 ps) | Release 2.0, 1.0625 GHz grade (941 ps) | Runs |
-|---|---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; release bars passed | SIGNOFF PASS, 28 checks (`wgu_tile_g1200`); release bars passed (29) | SIGNOFF PASS, 28 checks (`wgu_tile`); release bars passed (29) | 007, 009 |
-| Sign-off, top | SIGNOFF PASS, release bars | SIGNOFF PASS, 31 checks; release bars passed | SIGNOFF PASS, 30 checks (`wgu_g1200`); release bars passed (31) | SIGNOFF PASS, 30 checks (`wgu`); release bars passed (31) | 155, 158 |
-| Setup at SS, tile | 833 ps: +10 ps; 941 ps: +25 ps | +31.7 ps | +35.9 ps (met) | +143.9 ps (met) | 007, 009 |
-| Setup at SS, top | 833 ps: +10 ps; 941 ps: +25 ps | +39.3 ps | +15.2 ps (met) | +69.2 ps (met) | 155, 158 |
-| Hold at FF | +5 ps at each level | tile +7.7, top +5.9 ps | tile +6.1, top +7.8 ps (met) | tile +6.1, top +7.8 ps (met) | 009, 158 |
-| Flat timing, every path | setup as above; hold +3 ps | setup +31.7, hold +6.0 ps | setup +11.4 ps, hold +7.1 ps (met) | setup +65.4 ps, hold +7.1 ps (met) | `make checks` |
-| Flat timing, inside a tile and across its pins | as above | inside +31.7 / +7.8 ps, pins +75.4 / +16.6 ps | inside +35.8 / +7.1 ps, pins +51.1 / +10.8 ps | inside +143.8 / +7.1 ps, pins +115.9 / +10.8 ps | `make checks` |
-| Port registers' clock spread, top | within the sign-off's bound (5% of the period) | 33.1 ps (bound 47.05) | 31.4 ps at SS (bound 41.65 ps, met) | 31.4 ps (bound 47.05 ps, met) | 155, 158 |
-| Buffer read to tile register | at most 14 cycles | 12 cycles | 12 cycles | 12 cycles | `make checks` |
-| Power, bench workload | given, with the top's own share and leakage | 155.3 mW, own 43.4 mW | 173.1 mW: the top's own cells 50.5 mW, tiles 8 x 8.90 mW, buffer macros 8 x 6.42 mW (kit model 3.42 mW and the limits' 3 mW, record 117); leakage 1.20 mW (own cells 0.17, macro model 1.03) | 156.1 mW (against 155.3): own cells 44.8 mW, tiles 8 x 7.88 mW, buffer macros 8 x 6.04 mW (3.04 and 3) | 155, 158, record 117 |
-| Static drop | at most 3% per rail, levels summed, at the 1.2 GHz grade's current | tile 0.16%, top 1.03%, summed 0.39% | tile 0.21%, top 1.18%, summed 0.46% (met); with macros at 3.39 mW about 1.20% and 0.47% (estimate) | tile 0.18%, top 1.04%, summed 0.41% | 009, 158, `make checks` |
-| SLVT share | at most 35% per level | tile 6.5%, top 9.3% | tile 5.2% (5.2% without spares), top 19.7% (20.0% without spares) | same layouts | 009, 158 |
-| Tile utilization | 58% +/- 2 points with spares | 60.0% | 59.5% (met, inside the band) | same layout | 009 |
-| Cells, tile | synthesis at most 26,000 | 12,890 synthesized; 15,043 routed without spares, 15,187 with | 12,934 synthesized (at 833 ps); 15,011 routed without spares, 15,155 with | same layout | 007, 009 |
-| Cells, top own | synthesis at most 82,000 | 40,781 synthesized; 63,018 routed without spares, 63,961 with | 42,142 synthesized (at 833 ps); 64,716 routed without spares, 65,660 with | same layout | 155, 158 |
-| Top's own cells and area, release 1.1 targets | at most 56,000 cells, 8,400 um2 | 63,018, 9,002.9 um2 (missed) | 64,716, 9,261.1 um2 without spares (missed; `signoff/pending`) | same layout | 155, 158 |
-| Spare cells | a spare of each kind within 20 um (tile), 30 um (top); at most 2% of area | tile 14.7 um, 0.59%; top 25.4 um, 1.12% | tile 144 within 14.6 um, 0.60%; top 944 within 26.3 um, 1.09% (met) | same layouts | 009, 158, `make checks` |
-| Revision | metal-programmable, reads 0x01 | 0x01; four nets on M4 | 0x01; one net on M4 | same layout | 158 |
-| Metal-only trials | both levels, six sign-off checks each | passed (record 112) | tile: six checks passed, setup +24.3 ps at 833 ps; top: six checks passed (9 nets, M2 to M7), setup +15.2 ps and hold +7.8 ps at 833 ps, unchanged (record 116) | -- | record 116 |
-| Die, outlines, pins, pin order | frozen | 304.128 x 304.560 um; tile 46.656 x 93.420 um | unchanged | unchanged | 009, 158 |
-| Bench throughput | 256 per cycle | 256 | 256 (bench at 833 ps) | 256 | -- |
-| Scan chains | at most 1,000 flops each, flushed | 45 chains, each flushed | 45 chains, 358 to 964 flops, each flushed | same layouts | `make checks` |
+| Target | Specification or release 2.1 target | Release 2.0, 833 ps | Release 2.0, 941 ps | Release 2.1, 833 ps | Release 2.1, 941 ps | Runs |
+|---|---|---|---|---|---|---|
+| Power, whole workload | 2.1: at most 155.8 mW (833 ps), 140.5 mW (941 ps) | 173.1 mW | 156.1 mW | 157.4 mW (-9.1%; target missed, `signoff/pending`) | 142.2 mW (-8.9%; target missed) | 158, 160, records 117, 118 |
+| Power, steady state (passes 3 to 7) | 2.1: at least 5% below 2.0 | 189.5 mW | 170.6 mW | 179.6 mW (-5.2%, met) | not run (tile 7.76 mW against 8.75) | records 117, 119 |
+| Power, idle (clocks running, no job) | given | 119.5 mW | 108.7 mW | 82.3 mW (-31%): macro clocks stopped | not run (tile 3.87 mW against 5.09) | records 117, 119 |
+| Power by part: top's own, 8 tiles, macros (model + fixed) | adds up to the total within 1% | 50.5, 71.2, 27.3 + 24.0 mW | 44.8, 63.0, 24.3 + 24.0 mW | 49.7, 62.1, 21.6 + 24.0 mW | 44.0, 54.9, 19.3 + 24.0 mW | `runs/power_*.txt` |
+| Sign-off, tile | SIGNOFF PASS, release bars | PASS (28); release bars passed (29) | PASS (28); release bars passed (29) | PASS (28, `wgu_tile_g1200`); release bars not run | PASS (28, `wgu_tile`); release bars not run | 009, 010 |
+| Sign-off, top | SIGNOFF PASS, release bars | PASS (30); release bars passed (31) | PASS (30); release bars passed (31) | PASS (30, `wgu_g1200`); release bars not run | PASS (30, `wgu`); release bars not run | 158, 160 |
+| Setup at SS, tile | 833 ps: +10 ps; 941 ps: +25 ps | +35.9 ps | +143.9 ps | +31.2 ps | +139.2 ps | 009, 010 |
+| Setup at SS, top | 833 ps: +10 ps; 941 ps: +25 ps | +15.2 ps | +69.2 ps | +17.1 ps | +71.1 ps | 158, 160 |
+| Hold at FF | +5 ps at each level | tile +6.1, top +7.8 ps | same | tile +5.7, top +3.8 ps (missed; sign-off passes) | tile +5.7, top +3.8 ps (missed) | 010, 160 |
+| Flat timing, every path | setup as above; hold +3 ps | setup +11.4, hold +7.1 ps | setup +65.4, hold +7.1 ps | setup +15.3, hold +7.1 ps (met) | setup +69.3, hold +7.1 ps (met) | `make checks` |
+| Port registers' clock spread, top | within the sign-off's bound | 31.4 ps (41.65) | 31.4 ps (47.05) | 23.6 ps | 23.6 ps | 158, 160 |
+| Leakage and SLVT share | 2.1: at most release 2.0's | leakage own 0.17, tile 0.013 mW; SLVT tile 5.2%, top 19.7% | same layouts | leakage own 0.16 mW, tile 0.013 mW; SLVT tile 4.6%, top 19.4% | same layouts | 010, 160 |
+| Buffer read to tile register | at most 14 cycles | 12 cycles | 12 | 12 cycles | 12 | `make checks` |
+| Static drop, summed | at most 3% per rail | 0.46% | 0.41% | 0.42% (top 1.15%, tile 0.21%) | 0.37% (top 1.02%, tile 0.19%) | `make checks` |
+| Tile utilization | 58% +/- 2 points with spares | 59.5% | same | 56.3% | same | 010 |
+| Cells, top own, without spares | release 1.1: at most 56,000 and 8,400 um2 | 64,716, 9,261.1 um2 (missed) | same | 62,588, 9,126.6 um2 (missed; `signoff/pending`) | same | 160 |
+| Cells, tile, with spares | synthesis at most 26,000 | 12,934 synthesized; 15,155 routed | same | 10,848 synthesized; 13,001 routed | same | 010 |
+| Spare cells | a spare of each kind within 20 um (tile), 30 um (top) | tile 144 within 14.6 um; top 944 within 26.3 um | same | tile 336 within 10.0 um (1.48%); top 942 within 25.7 um (1.10%) | same | `make checks` |
+| Revision | metal-programmable, reads 0x01 | 0x01 | same | 0x01; two nets on M4 | same | 160 |
+| Metal-only trials at 833 ps | six sign-off checks each | tile and top passed (record 116) | -- | tile passed, setup +24.9 ps (`runs/trial_wgu_tile_g1200.txt`); top not run | -- | record 119 |
+| Die, outlines, pins, pin order | frozen | 304.128 x 304.560 um; tile 46.656 x 93.420 um | same | unchanged (LEF check) | same | 010, 160 |
+| Bench throughput | 256 per cycle | 256 | 256 | 256 | 256 | -- |
+| Scan chains | at most 1,000 flops each, flushed | 45 chains flushed | same | 45 chains flushed | same | `make checks` |
+
+## Release 2.1
+
+Release 2.1 takes power out at both speed grades with the same function,
+latencies, throughput, outlines, pins, pin order and eight identical tiles.
+Record 117 split release 2.0's power first: the clock (register clock pins
+and trees) is about 60% of a tile and 40% of the top's own cells, and the
+sign-off counts each buffer macro's clock-pin energy (3.42 mW at 833 ps)
+beside the limits' 3 mW. Two clock gates came out of it (Eisenach-WGU
+Specification, Sections 7 and 10.1):
+
+- each tile accumulator word behind its own gate, opened in the cycle of
+  its write, in place of 1,024 enable multiplexers (tile power at 833 ps
+  from 8.90 to 7.76 mW, run 010);
+- each buffer pair's macros behind a gate opened by the registered macro
+  enable, so their clocks stop in the cycles without an access.
+
+The tile keeps its frozen outline; its spare grid went from 3 x 4 to 4 x 7
+clusters, which keeps utilization in the band at 56.3%. The top's routed
+ECO gives the job queue's entry gate and its copies their SLVT cell. The
+collector's entries, the job copy and the gradient repeater's data were
+also tried behind gates or enables (runs 159, 161, 162): their trees grew
+by as much as they saved, or the routed top missed at 833 ps, and they are
+not in the release (record 118). The windowed power configurations
+(`signoff/*_steady.toml`, `signoff/*_idle.toml`) and `checks/power_record.py`
+give the steady-state and idle figures and the parts; the sign-off counts a
+windowed top's tiles at zero, so the script adds them.
+
+The four whole sign-off runs with `--record` on the design, flow and view
+files of commit 25bcb5c gave SIGNOFF PASS: `wgu_tile_g1200` and `wgu_tile`
+with 28 checks each (tile run 010), `wgu_g1200` and `wgu` with 30 each (top
+run 160) (`runs/signoff_*.txt`, `runs/signoff.csv`). `make checks` parts
+were run on them: flat timing and the summed drop at both grades,
+utilization, SLVT, spares, LEF, feeder latency, scan shift and the reset
+checks all passed. The tile's metal-only trial passed its six sign-off
+checks at 833 ps. The power record of release 2.1 is
+`runs/power_2.1_*.txt`, its attempts record 118 and its paths record 119.
+
+Closed: both levels signed off at 833 ps and 941 ps on the new layouts
+(setup +31.2 / +139.2 ps tile, +17.1 / +71.1 ps top, flat +15.3 / +69.3 ps);
+the steady-state target at 833 ps (179.6 against 189.5 mW, -5.2%); the
+power record with its parts within 1%; leakage and SLVT share at or under
+release 2.0's; port-register spread, feeder latency, drop, utilization,
+spares, revision, outlines, pins and chains.
+
+Open items and weaknesses (release 2.1):
+
+- The whole-workload power targets are missed: 157.4 mW at 833 ps (-9.1%,
+  target 155.8) and 142.2 mW at 941 ps (-8.9%, target 140.5), after four
+  further attempts (record 118; `signoff/pending`). The gradient
+  repeater's held data would save 1.6 mW more (0.19 mW a tile) but its run
+  did not converge at 833 ps in the time given.
+- Hold at FF at the top is +3.8 ps at sign-off, under the +5 ps target
+  (the sign-off passes): the gradient stream's skid entries from
+  `s_grad_tdata` (flat timing reads +7.1 ps on the same path).
+- Not run for lack of time: the release bars (`--release`) at both levels
+  and grades, the top's metal-only trial, the top's power windows at
+  941 ps, `make signoff` from a clean clone of the release commit and a CI
+  dry run; no release tag was made.
+- The tile's clock tree grew from 152 to 226 buffers with the accumulator
+  gates; hold kinds and scan-enable buffers were not isolated (scan enable
+  -37%, scan chain -23%, rebuffering -18% against release 2.0,
+  `runs/cells_2.1_top.txt`).
+- Unchanged from release 2.0: the top's own cells and area miss release
+  1.1's targets (62,588, 9,126.6 um2); the rtl check's 24 compare points on
+  random simulation; the carried-over items listed below.
+
+To rebuild release 2.0, check out its tag and build it in an empty build
+folder: `git checkout release-2.0 && make signoff`; release 1.2 likewise
+with `git checkout f9c1589`, 1.1 with `git checkout 5ce91ec` and 1.0 with
+`git checkout 5951cc9`.
 
 ## Release 2.0
 
@@ -76,8 +151,10 @@ Section 12). The RTL, the bench, the model and the lock are unchanged.
   change was needed; the first-edge reset endpoints close in the layout.
   The worst paths at 833 ps are in record 115.
 - The summed static drop with each buffer macro at 3.39 mW, its
-  specification's 3 mW scaled to 833 ps, is about 0.47% (1.20% at the top's worst point), each drop scaled with the block's total power, 176.2 against 173.1 mW; no run was made with the scaled figure (an estimate;
-  the sign-off counts 3 mW at both grades).
+  specification's 3 mW scaled to 833 ps, is about 0.47% (1.20% at the top's worst point), each drop scaled with the block's total power, 176.2 against 173.1 mW; no run was made with the scaled figure (an estimate).
+  Record 117 later found that the sign-off adds the limits' 3 mW to each
+  macro's own model (3.42 mW at 833 ps), so its drop already counts each
+  macro at 6.42 mW.
 
 The four whole sign-off runs with `--record` on the design, flow and view
 files of commit f162696 gave SIGNOFF PASS: `wgu_tile_g1200` and `wgu_tile`
