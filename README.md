@@ -116,7 +116,7 @@ Open items and weaknesses (release 2.1):
   random simulation; the carried-over items listed below.
 
 To rebuild release 2.0, check out its tag and build it in an empty build
-folder: `git checkout release-2.0 && make signoff`; release 1.2 likewise
+folder: `git checkout a8d6c5c && make signoff` (release 2.0, tagged release-2.0 where the tag is kept); release 1.2 likewise
 with `git checkout f9c1589`, 1.1 with `git checkout 5ce91ec` and 1.0 with
 `git checkout 5951cc9`.
 
