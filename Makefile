@@ -288,12 +288,34 @@ include flow/views.mk
 # levels needs the tile's passing run of the same grade on the same GDS and
 # RTL; the top's layout and views are built beside the tile's runs. Then the
 # top at both grades, and then the own checks, which read each grade's runs:
-# netlists, parasitics and static drop.
+# netlists, parasitics and static drop. The tile's power windows run beside
+# the top's whole runs, and the top's windows after them, each top window
+# naming the tile's run of the same window and grade.
 .PHONY: signoff
 signoff:
 	$(MAKE) -j2 tile-signoff top-handoff
-	$(MAKE) signoff-top
+	$(MAKE) -j2 signoff-top signoff-tile-windows
+	$(MAKE) -j2 signoff-top-windows
 	$(MAKE) checks
+
+# ----------------------------------------------------------------------------
+# Power windows of both levels (power check only)
+# ----------------------------------------------------------------------------
+# The steady state and the idle stretch of the workload at each grade, one
+# configuration each, written by checks/power_windows.py. Each runs the
+# power check alone into its own folder.
+WINDOWS            := steady idle
+TILE_WINDOW_RUNS   := $(foreach g,$(GRADES),$(foreach w,$(WINDOWS),wgu_tile$(GRADE_SUFFIX.$g)_$w))
+TOP_WINDOW_RUNS    := $(foreach g,$(GRADES),$(foreach w,$(WINDOWS),wgu$(GRADE_SUFFIX.$g)_$w))
+
+.PHONY: signoff-tile-windows signoff-top-windows $(addprefix window-,$(TILE_WINDOW_RUNS) $(TOP_WINDOW_RUNS))
+signoff-tile-windows:
+	$(MAKE) -j1 $(addprefix window-,$(TILE_WINDOW_RUNS))
+signoff-top-windows:
+	$(MAKE) $(addprefix window-,$(TOP_WINDOW_RUNS))
+
+$(addprefix window-,$(TILE_WINDOW_RUNS) $(TOP_WINDOW_RUNS)): window-%:
+	$(SIGNOFF) run signoff/$*.toml --only power --out build/signoff/$*
 
 # ============================================================================
 # Own checks of the specification's targets
