@@ -292,3 +292,29 @@ power-windows:
 	        > $(POWER_WINDOWS)/probe_$$period.log 2>&1 || exit 1; \
 	done
 	$(PYTHON) checks/power_windows.py $(POWER_WINDOWS)/probe_0.833.log $(POWER_WINDOWS)/probe_0.941.log
+
+# ============================================================================
+# Power tables
+# ============================================================================
+# Writes runs/power_<release>_<grade>[_<window>].txt from the sign-off's
+# runs in $(POWER_RUNS): each grade's whole runs, and each window's runs
+# with the tiles added (the windowed top run counts them at zero) and the
+# clock slew of the whole run of the same grade and level. A table whose
+# runs are missing fails.
+POWER_RELEASE ?= 2.1
+POWER_RUNS    ?= build/signoff
+POWER_TABLE    = $(PYTHON) checks/power_record.py --limits signoff/wgu.limits.toml
+
+.PHONY: power-tables
+power-tables:
+	@set -e; for grade in g1063 g1200; do \
+	    suffix=$$( [ $$grade = g1200 ] && echo _g1200 || true ); \
+	    $(POWER_TABLE) $(POWER_RUNS)/wgu$$suffix $(POWER_RUNS)/wgu_tile$$suffix \
+	        > runs/power_$(POWER_RELEASE)_$$grade.txt; \
+	    for window in steady idle; do \
+	        $(POWER_TABLE) --tiles-outside \
+	            --top-slew-run $(POWER_RUNS)/wgu$$suffix --tile-slew-run $(POWER_RUNS)/wgu_tile$$suffix \
+	            $(POWER_RUNS)/wgu$${suffix}_$$window $(POWER_RUNS)/wgu_tile$${suffix}_$$window \
+	            > runs/power_$(POWER_RELEASE)_$${grade}_$$window.txt; \
+	    done; \
+	done; echo "POWER TABLES written for release $(POWER_RELEASE) from $(POWER_RUNS)"

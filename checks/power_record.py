@@ -454,10 +454,14 @@ def table(sentence, headers, rows, left=1):
 # One level: registers, clock gates and kinds
 # ============================================================================
 class Level:
-    def __init__(self, label, run, netlist, tally, slew_override):
+    def __init__(self, label, run, netlist, tally, slew_override, slew_run=None):
         self.label = label
         self.run = run
         self.top, self.figures = read_report(run)
+        if slew_override is None and slew_run is not None:
+            slew_override = read_report(slew_run)[1].get("clock_slew_ps")
+            if not isinstance(slew_override, (int, float)):
+                raise SystemExit(f"{slew_run}: no clock_slew_ps figure")
         self.instances = read_instances(run, tally)
         self.groups = read_groups(run, self.instances, tally)
         self.activity = read_activity(run, tally)
@@ -684,6 +688,9 @@ def main():
     parser.add_argument("--limits", required=True, help="the top's limits file with macro_mw entries")
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
     parser.add_argument("--clock-slew-ps", type=float)
+    parser.add_argument("--top-slew-run", help="a run whose clock_slew_ps the top's registers take "
+                                               "(a windowed run with the power check alone has none)")
+    parser.add_argument("--tile-slew-run", help="the same for the tile")
     parser.add_argument("--top-units", type=int, default=0, help="rows of table E per level; 0 prints all")
     parser.add_argument("--tiles-outside", action="store_true",
                         help="the top's figure leaves the tiles out (the tile run is not a passing one), "
@@ -692,9 +699,11 @@ def main():
 
     tally = Tally()
     tile = Level("tile", arguments.tile_run, arguments.tile_netlist
-                 or os.path.join(arguments.tile_run, "layout", "final.v"), tally, arguments.clock_slew_ps)
+                 or os.path.join(arguments.tile_run, "layout", "final.v"), tally, arguments.clock_slew_ps,
+                 arguments.tile_slew_run)
     top = Level("top", arguments.top_run, arguments.top_netlist
-                or os.path.join(arguments.top_run, "layout", "final.v"), tally, arguments.clock_slew_ps)
+                or os.path.join(arguments.top_run, "layout", "final.v"), tally, arguments.clock_slew_ps,
+                arguments.top_slew_run)
     fixed = read_fixed_macros(arguments.limits)
     tile.classify(None)
     top.classify(tile.top)
@@ -735,8 +744,9 @@ def main():
     tile_sum = sum(v[4] for v in tile.instances.values())
     tile_difference = 100.0 * (tile_sum - tile_figures[3]) / tile_figures[3]
 
-    print(f"Power record of {top.top} over the {top.figures['workload_ns']:.1f} ns workload "
-          f"at a {top.figures.get('period_ns', float('nan')) * 1e3:.0f} ps clock")
+    clock = (f" at a {top.figures['period_ns'] * 1e3:.0f} ps clock" if "period_ns" in top.figures
+             else " (a window: the run reports no period; the configuration's design file gives it)")
+    print(f"Power record of {top.top} over the {top.figures['workload_ns']:.1f} ns workload{clock}")
     print("=" * 78)
     print()
     print("Sources: " + arguments.top_run + " and " + arguments.tile_run + ".")
@@ -746,7 +756,8 @@ def main():
         return (label, count, mw(values[0]), mw(values[1]), mw(values[2]), mw(fixed_part), mw(values[3] + fixed_part))
 
     rows = [
-        part("top's own cells", len(own_names), own),
+        part("top's own cells (fill, taps, decaps apart)",
+             sum(1 for n in own_names if not PHYSICAL.match(top.instances[n][0])), own),
         part(f"one {tile.top} (its run's power_mw)", 1, tile_figures),
         part(f"{copies} x {tile.top}", copies, [copies * v for v in tile_figures]),
         part("buffer macros, Liberty part", len(macro_names), liberty_macros),

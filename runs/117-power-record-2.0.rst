@@ -91,8 +91,13 @@ takes a hardened block's power only from a passing run of it, so each
 windowed top run counts its tiles at zero; ``checks/power_record.py
 --tiles-outside`` adds eight times the tile window's figure and checks the
 parts against that sum (``runs/power_2.0_*_steady.txt`` and
-``runs/power_2.0_*_idle.txt``; the clock-pin split there takes the whole
-run's clock slew of 43.3 ps, since a power-only run measures none).
+``runs/power_2.0_*_idle.txt``; the clock-pin split there takes each level's
+whole run's clock slew, 43.3 ps at the top and 36.4 ps in the tile, since a
+power-only run measures none). ``make power-tables POWER_RELEASE=2.0``
+writes all six tables from release 2.0's runs; its first tables gave both
+levels the top's slew, which moved the tile's clock-pin share in the
+windows by up to 0.3 point, and counted fill and taps among the top's
+cells.
 
 ==============  ======  ======  ======  ======  ======  ======
 Part            833 ps                  941 ps
