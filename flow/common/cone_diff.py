@@ -34,7 +34,7 @@ def read_liberty(paths):
                     functions.setdefault(cell, {})
                     pin = None
                     continue
-                match = re.match(r"\s*pin\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
+                match = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
                 if match:
                     pin = match.group(1)
                     continue
@@ -68,6 +68,23 @@ def compile_function(text, cell, pin):
         sys.exit(f"cone_diff: cannot read the function of {cell}/{pin}: {text}")
 
 
+def is_output(functions, cell, pin):
+    """An output pin, or a bit of an output bus."""
+    return pin in functions[cell] or pin.split("[")[0] in functions[cell]
+
+
+def split_bits(pin, net):
+    """A bus pin's concatenation, most significant bit first, as one entry a
+    bit, so that a hardened block's bus outputs are named by their pin on
+    both sides of a comparison rather than by net names, which synthesis
+    numbers afresh in each run."""
+    net = net.strip()
+    if not net.startswith("{"):
+        return {pin: net.lstrip("\\").strip()}
+    bits = [bit.strip().lstrip("\\").strip() for bit in net.strip("{} ").split(",")]
+    return {f"{pin}[{len(bits) - 1 - i}]": bit for i, bit in enumerate(bits)}
+
+
 def read_netlist(path, functions):
     text = open(path).read()
     body = text[text.index(";") + 1:]
@@ -80,11 +97,12 @@ def read_netlist(path, functions):
         if cell not in functions:
             sys.exit(f"cone_diff: {path}: cell {cell} is in no Liberty file")
         name = name.lstrip("\\")
-        connections = {pin: net.strip().lstrip("\\").strip()
-                       for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins)}
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins):
+            connections.update(split_bits(pin, net))
         instances[name] = (cell, connections)
         for pin, net in connections.items():
-            if pin in functions[cell] and net:
+            if is_output(functions, cell, pin) and net:
                 drivers[net] = (name, pin)
     if not instances:
         sys.exit(f"cone_diff: no instances in {path}")
@@ -115,7 +133,7 @@ class Netlist:
 
     def inputs(self, name):
         cell, connections = self.instances[name]
-        return sorted((p, n) for p, n in connections.items() if p not in self.functions[cell])
+        return sorted((p, n) for p, n in connections.items() if not is_output(self.functions, cell, p))
 
     def word(self, net):
         if net == "1'b0":
@@ -155,7 +173,7 @@ class Netlist:
             if cell not in self.stateful:
                 continue
             for pin, net in connections.items():
-                if pin not in self.functions[cell] and net:
+                if not is_output(self.functions, cell, pin) and net:
                     found[(name, pin)] = net
         return found
 
