@@ -260,3 +260,16 @@ trial-top-bench: $(TRIAL_TOP)/rtl.patched $(CHECKS)/cells.v
 	@$(CHECK_VERDICT) $(TRIAL_TOP)/logs/config_bench.log "CONFIG BENCH"
 
 trial-top: $(TRIAL_TOP)/reports/changed_registers.txt trial-top-bench
+
+# ----------------------------------------------------------------------------
+# Hold trial of the top
+# ----------------------------------------------------------------------------
+# Spare buffers on the stream ports' skid entries, for hold at FF. The
+# function is unchanged, so the netlist that the layout is proven against is
+# the release's own.
+TRIAL_HOLD       := build/trial_wgu_hold
+
+$(eval $(call top_trial,hold,$(TRIAL_HOLD)))
+
+$(TRIAL_HOLD)/1_synth.v: $(TRIAL_HOLD)/release_synth.v
+	cp $< $@
