@@ -57,4 +57,4 @@ Trials
 The tile's metal-only trial on run 010 passed its six sign-off checks at
 833 ps (``runs/trial_wgu_tile_g1200.txt``): 5 nets on M2 to M5, two spares
 4.5 and 6.0 um from the register (11 um in release 2.0), setup +24.9 ps
-(release 2.0's trial: +24.3 ps). The top's trial was not run.
+(release 2.0's trial: +24.3 ps). The top's trial was run later, in record 120.
