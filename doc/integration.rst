@@ -446,18 +446,18 @@ Sign-off configurations         ``wgu_tile_g1200``, ``wgu_g1200``   ``wgu_tile``
 Functional SDC, top             ``wgu_func_g1200.sdc``              ``wgu_func_g1063.sdc``
 Functional SDC, tile            ``wgu_tile_func_g1200.sdc``         ``wgu_tile_func_g1063.sdc``
 Setup at SS, tile               +31.2 ps                            +139.2 ps
-Setup at SS, top                +17.1 ps                        +71.1 ps 
-Hold at FF, tile and top        +5.7 ps, +3.8 ps                 +5.7 ps, +3.8 ps 
-Port registers' clock spread    23.6 ps at SS (bound 41.65 ps)            23.6 ps at SS (bound 47.05 ps)
-Power, whole workload           157.4 mW                        142.2 mW 
-Power, steady state             179.6 mW                        not run 
-Power, idle                     82.3 mW                         not run 
-Top's own cells, whole run      49.7 mW                         44.0 mW 
+Setup at SS, top                +17.1 ps                            +71.1 ps
+Hold at FF, tile and top        +5.7 ps, +3.8 ps                    +5.7 ps, +3.8 ps
+Port registers' clock spread    23.6 ps at SS (bound 41.65 ps)      23.6 ps at SS (bound 47.05 ps)
+Power, whole workload           157.4 mW                            142.2 mW
+Power, steady state             179.6 mW                            161.9 mW
+Power, idle                     82.3 mW                             75.7 mW
+Top's own cells, whole run      49.7 mW                             44.0 mW
 Tile power (each of eight)      7.76 mW                             6.87 mW
-Buffer macro (each)             2.70 + 3 mW                     2.41 + 3 mW 
-Static drop, top's worst        1.15% (8.04 mV)                  1.02% (7.14 mV) 
+Buffer macro (each)             2.70 + 3 mW                         2.41 + 3 mW
+Static drop, top's worst        1.15% (8.04 mV)                     1.02% (7.14 mV)
 Static drop, tile's worst       0.21% (1.50 mV)                     0.19% (1.33 mV)
-Summed at a tile's pins         0.42% (2.94 mV)                   0.37% (2.60 mV)
+Summed at a tile's pins         0.42% (2.94 mV)                     0.37% (2.60 mV)
 ==============================  ==================================  ==================================
 
 The figures are those of release 2.1 (tile run 010, top run 160), from

@@ -678,19 +678,19 @@ steady state (activation passes 3 to 7, the testbench's own rate window,
 1,024 cycles) and for its idle tail (both clocks running, no job in
 flight). The steady-state figure is what the chip should expect of a busy
 unit, the idle figure what it should expect of an idle one. The parts of
-release 2.1 are listed in the following table (mW); the top's windows at
-941 ps were not run, and their tile figures are the tile's own runs.
+release 2.1 are listed in the following table (mW); each window's tile
+figure is the tile's own run of that window.
 
 ==================  =======  =======  =======  =======  =======  =======
 Part                833 ps                     941 ps
 ------------------  -------------------------  -------------------------
                     Whole    Steady   Idle     Whole    Steady   Idle
 ==================  =======  =======  =======  =======  =======  =======
-Top's own cells     49.67    57.84    22.29    43.99    --       --   
-Tiles (8)           62.05    70.14    34.94    54.94    62.10    30.95 
-Macros, model       21.63    27.60    1.03     19.26    --       --   
+Top's own cells     49.67    57.84    22.29    43.99    51.22    19.76
+Tiles (8)           62.05    70.14    34.94    54.94    62.10    30.95
+Macros, model       21.63    27.60    1.03     19.26    24.55    1.03 
 Macros, fixed       24.00    24.00    24.00    24.00    24.00    24.00
-Block               157.35   179.58   82.27    142.19   --       --   
+Block               157.35   179.58   82.27    142.19   161.87   75.74
 ==================  =======  =======  =======  =======  =======  =======
 
 The sign-off adds the specification's 3 mW per buffer macro to the

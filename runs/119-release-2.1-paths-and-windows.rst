@@ -49,7 +49,7 @@ clocks stop, leaving their leakage, and the tiles' accumulators stop. What
 still switches when idle is the clock into the feeder's, the collector's
 and the tiles' pipeline registers and the top's tree. At 941 ps the tile's
 windows give 7.76 mW (steady) and 3.87 mW (idle) a tile, against 8.75 and
-5.09 mW; the top's windows at 941 ps were not run.
+5.09 mW; the top's windows at 941 ps were run later, in record 120.
 
 Trials
 ======

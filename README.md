@@ -26,14 +26,14 @@ each buffer macro counts with its model's clock-pin energy and the limits'
 | Target | Specification or release 2.1 target | Release 2.0, 833 ps | Release 2.0, 941 ps | Release 2.1, 833 ps | Release 2.1, 941 ps | Runs |
 |---|---|---|---|---|---|---|
 | Power, whole workload | 2.1: at most 155.8 mW (833 ps), 140.5 mW (941 ps) | 173.1 mW | 156.1 mW | 157.4 mW (-9.1%; target missed, `signoff/pending`) | 142.2 mW (-8.9%; target missed) | 158, 160, records 117, 118 |
-| Power, steady state (passes 3 to 7) | 2.1: at least 5% below 2.0 | 189.5 mW | 170.6 mW | 179.6 mW (-5.2%, met) | not run (tile 7.76 mW against 8.75) | records 117, 119 |
-| Power, idle (clocks running, no job) | given | 119.5 mW | 108.7 mW | 82.3 mW (-31%): macro clocks stopped | not run (tile 3.87 mW against 5.09) | records 117, 119 |
+| Power, steady state (passes 3 to 7) | 2.1: at least 5% below 2.0 | 189.5 mW | 170.6 mW | 179.6 mW (-5.2%, met) | 161.9 mW (-5.1%, met) | records 117, 119, 120 |
+| Power, idle (clocks running, no job) | given | 119.5 mW | 108.7 mW | 82.3 mW (-31%): macro clocks stopped | 75.7 mW (-30%) | records 117, 119, 120 |
 | Power by part: top's own, 8 tiles, macros (model + fixed) | adds up to the total within 1% | 50.5, 71.2, 27.3 + 24.0 mW | 44.8, 63.0, 24.3 + 24.0 mW | 49.7, 62.1, 21.6 + 24.0 mW | 44.0, 54.9, 19.3 + 24.0 mW | `runs/power_*.txt` |
-| Sign-off, tile | SIGNOFF PASS, release bars | PASS (28); release bars passed (29) | PASS (28); release bars passed (29) | PASS (28, `wgu_tile_g1200`); release bars not run | PASS (28, `wgu_tile`); release bars not run | 009, 010 |
-| Sign-off, top | SIGNOFF PASS, release bars | PASS (30); release bars passed (31) | PASS (30); release bars passed (31) | PASS (30, `wgu_g1200`); release bars not run | PASS (30, `wgu`); release bars not run | 158, 160 |
+| Sign-off, tile | SIGNOFF PASS, release bars | PASS (28); release bars passed (29) | PASS (28); release bars passed (29) | PASS (28, `wgu_tile_g1200`); release bars passed (29) | PASS (28, `wgu_tile`); release bars passed (29) | 009, 010, record 120 |
+| Sign-off, top | SIGNOFF PASS, release bars | PASS (30); release bars passed (31) | PASS (30); release bars passed (31) | PASS (30, `wgu_g1200`); release bars passed (31) | PASS (30, `wgu`); release bars not run | 158, 160, record 120 |
 | Setup at SS, tile | 833 ps: +10 ps; 941 ps: +25 ps | +35.9 ps | +143.9 ps | +31.2 ps | +139.2 ps | 009, 010 |
 | Setup at SS, top | 833 ps: +10 ps; 941 ps: +25 ps | +15.2 ps | +69.2 ps | +17.1 ps | +71.1 ps | 158, 160 |
-| Hold at FF | +5 ps at each level | tile +6.1, top +7.8 ps | same | tile +5.7, top +3.8 ps (missed; sign-off passes) | tile +5.7, top +3.8 ps (missed) | 010, 160 |
+| Hold at FF | +5 ps at each level | tile +6.1, top +7.8 ps | same | tile +5.7, top +3.8 ps (missed; sign-off passes; a metal-only hold trial reached +4.5 ps, record 120) | tile +5.7, top +3.8 ps (missed) | 010, 160 |
 | Flat timing, every path | setup as above; hold +3 ps | setup +11.4, hold +7.1 ps | setup +65.4, hold +7.1 ps | setup +15.3, hold +7.1 ps (met) | setup +69.3, hold +7.1 ps (met) | `make checks` |
 | Port registers' clock spread, top | within the sign-off's bound | 31.4 ps (41.65) | 31.4 ps (47.05) | 23.6 ps | 23.6 ps | 158, 160 |
 | Leakage and SLVT share | 2.1: at most release 2.0's | leakage own 0.17, tile 0.013 mW; SLVT tile 5.2%, top 19.7% | same layouts | leakage own 0.16 mW, tile 0.013 mW; SLVT tile 4.6%, top 19.4% | same layouts | 010, 160 |
@@ -44,12 +44,16 @@ each buffer macro counts with its model's clock-pin energy and the limits'
 | Cells, tile, with spares | synthesis at most 26,000 | 12,934 synthesized; 15,155 routed | same | 10,848 synthesized; 13,001 routed | same | 010 |
 | Spare cells | a spare of each kind within 20 um (tile), 30 um (top) | tile 144 within 14.6 um; top 944 within 26.3 um | same | tile 336 within 10.0 um (1.48%); top 942 within 25.7 um (1.10%) | same | `make checks` |
 | Revision | metal-programmable, reads 0x01 | 0x01 | same | 0x01; two nets on M4 | same | 160 |
-| Metal-only trials at 833 ps | six sign-off checks each | tile and top passed (record 116) | -- | tile passed, setup +24.9 ps (`runs/trial_wgu_tile_g1200.txt`); top not run | -- | record 119 |
+| Metal-only trials at 833 ps | six sign-off checks each | tile and top passed (record 116) | -- | tile passed, setup +24.9 ps (`runs/trial_wgu_tile_g1200.txt`); top passed, +17.1 / +3.8 ps unchanged (`runs/trial_wgu_g1200.txt`) | -- | records 119, 120 |
 | Die, outlines, pins, pin order | frozen | 304.128 x 304.560 um; tile 46.656 x 93.420 um | same | unchanged (LEF check) | same | 010, 160 |
 | Bench throughput | 256 per cycle | 256 | 256 | 256 | 256 | -- |
 | Scan chains | at most 1,000 flops each, flushed | 45 chains flushed | same | 45 chains flushed | same | `make checks` |
 
 ## Release 2.1
+
+Release 2.1 is tagged `release-2.1`, on the commit that adds record 120
+and these figures; the design, flow, constraint and view files are those
+of commit 25bcb5c, on which its recorded sign-off runs were made.
 
 Release 2.1 takes power out at both speed grades with the same function,
 latencies, throughput, outlines, pins, pin order and eight identical tiles.
@@ -86,12 +90,32 @@ checks all passed. The tile's metal-only trial passed its six sign-off
 checks at 833 ps. The power record of release 2.1 is
 `runs/power_2.1_*.txt`, its attempts record 118 and its paths record 119.
 
+Release runs (record 120, on commit a5f2fb0, whose design, flow and view
+files are those of 25bcb5c): `signoff run --release` passed for
+`wgu_tile_g1200` and `wgu_tile` (29 checks each) and `wgu_g1200` (31
+checks) (`runs/release_*.txt`); the top's release bars at 941 ps (`wgu`)
+were not run. In a fresh clone of a5f2fb0 with an empty build folder, `make signoff`
+rebuilt both levels and gave SIGNOFF PASS `wgu_tile` and `wgu_tile_g1200`
+(29 checks each) and `wgu` and `wgu_g1200` (31 each, record included),
+with figures equal to the recorded runs, and the power windows; its own
+checks, run in the clone by hand once the whole runs had passed, gave
+CHECKS PASS for all 11 (`runs/make_signoff.txt`). The clone's last two
+windows (the top at 833 ps, the same as record 119's) were still running
+when these figures were committed. The top's metal-only trial on run 160 passed
+its six sign-off checks at 833 ps with setup and hold unchanged (+17.1,
++3.8 ps; `runs/trial_wgu_g1200.txt`), and the tile's in record 119.
+The top's windows at 941 ps (from the clone) give 161.9 mW in the steady
+state (-5.1% against 170.6 mW) and 75.7 mW idle (-30%); record 120 has
+the parts.
+
 Closed: both levels signed off at 833 ps and 941 ps on the new layouts
 (setup +31.2 / +139.2 ps tile, +17.1 / +71.1 ps top, flat +15.3 / +69.3 ps);
-the steady-state target at 833 ps (179.6 against 189.5 mW, -5.2%); the
-power record with its parts within 1%; leakage and SLVT share at or under
-release 2.0's; port-register spread, feeder latency, drop, utilization,
-spares, revision, outlines, pins and chains.
+release bars of the tile at both grades and of the top at 833 ps; the
+steady-state target at 833 ps (179.6 against 189.5 mW, -5.2%) and at 941 ps (161.9 against 170.6 mW, -5.1%);
+the power record with its parts within 1%; leakage and SLVT share at or
+under release 2.0's; port-register spread, feeder latency, drop,
+utilization, spares, revision, outlines, pins and chains; both metal-only
+trials on the new layouts, six sign-off checks each.
 
 Open items and weaknesses (release 2.1):
 
@@ -99,14 +123,27 @@ Open items and weaknesses (release 2.1):
   target 155.8) and 142.2 mW at 941 ps (-8.9%, target 140.5), after four
   further attempts (record 118; `signoff/pending`). The gradient
   repeater's held data would save 1.6 mW more (0.19 mW a tile) but its run
-  did not converge at 833 ps in the time given.
+  did not converge at 833 ps in the time given. No goal on power_mw was
+  added, since the target is not met.
 - Hold at FF at the top is +3.8 ps at sign-off, under the +5 ps target
   (the sign-off passes): the gradient stream's skid entries from
-  `s_grad_tdata` (flat timing reads +7.1 ps on the same path).
-- Not run for lack of time: the release bars (`--release`) at both levels
-  and grades, the top's metal-only trial, the top's power windows at
-  941 ps, `make signoff` from a clean clone of the release commit and a CI
-  dry run; no release tag was made.
+  `s_grad_tdata` (flat timing reads +7.1 ps on the same path). A
+  metal-only hold trial with spare cells beside seven of those entries
+  (record 120, `runs/trial_wgu_hold_g1200.txt`; frozen, equiv and slack
+  only) raised them by 20 to 37 ps but the top only to +4.5 ps, with the
+  next entries at +4.5 to +5.7 ps and no free spares near them; it is not
+  in the release.
+- Not run for lack of time: the top's release bars at 941 ps (`wgu
+  --release`; the clean clone's whole run of `wgu` on the same files passed
+  the same 31 checks without the flag), and a CI dry run. The clean
+  clone's `make signoff` had not reached its end (the top's windows at
+  833 ps and its closing own checks) when the figures were committed; its
+  own checks were run in the clone by hand and passed. The hold trial's
+  routing, drc and lvs checks were not part of its judged run (a first lvs
+  read a stale GDS of an earlier form of the patch).
+- The first release run of `wgu_g1200` and the first sign-off of the top's
+  trial were killed by the machine running out of memory beside other top
+  runs: two top sign-offs at a time is the most that 47 GB holds.
 - The tile's clock tree grew from 152 to 226 buffers with the accumulator
   gates; hold kinds and scan-enable buffers were not isolated (scan enable
   -37%, scan chain -23%, rebuffering -18% against release 2.0,
@@ -116,7 +153,7 @@ Open items and weaknesses (release 2.1):
   random simulation; the carried-over items listed below.
 
 To rebuild release 2.0, check out its tag and build it in an empty build
-folder: `git checkout a8d6c5c && make signoff` (release 2.0, tagged release-2.0 where the tag is kept); release 1.2 likewise
+folder: `git checkout release-2.0 && make signoff` (commit a8d6c5c); release 1.2 likewise
 with `git checkout f9c1589`, 1.1 with `git checkout 5ce91ec` and 1.0 with
 `git checkout 5951cc9`.
 
@@ -169,8 +206,8 @@ both grades on release 2.0's files, `wgu_tile_g1200` and `wgu_tile` with
 29 checks each, and for the top at both grades, `wgu_g1200` and `wgu` with
 31 checks each, the record compared with `runs/signoff.csv`
 (`runs/release_wgu_tile_g1200.txt`, `runs/release_wgu_tile.txt`,
-`runs/release_wgu_g1200.txt`, `runs/release_wgu.txt`; release 1.2's
-excerpts are in the history of `runs/` at 1338f3a).
+`runs/release_wgu_g1200.txt`, `runs/release_wgu.txt` in the history of
+`runs/` at 17d6bd1; release 1.2's at 1338f3a).
 
 In a clean clone of a8d6c5c with an empty build folder, the lock compared,
 `make signoff` ran whole in 3 h 33 min (beside the top's release-bar run):
@@ -178,7 +215,7 @@ it rebuilt both levels and their views and gave SIGNOFF PASS `wgu_tile`
 and `wgu_tile_g1200` (29 checks each), `wgu` and `wgu_g1200` (31 checks
 each, levels, goals and record included), and CHECKS PASS for all 11 own
 checks, flat timing and the summed drop at both grades
-(`runs/make_signoff.txt`). An earlier clone's run, cut in two by the end
+(`runs/make_signoff.txt` in the history of `runs/` at 17d6bd1). An earlier clone's run, cut in two by the end
 of a session, passed the same way (history of that file at 3f6aedd). A dry run of `.ci/run` on
 a8d6c5c in a fresh clone with an empty HOME ran to its end with every
 check, test and proof passing, in 2,706 s beside three sign-off runs of
@@ -186,8 +223,8 @@ the top (about 15 minutes alone for release 1.2).
 
 The metal-only trials ran on copies of release 2.0's layouts, judged at
 833 ps (record 116): each passed its six sign-off checks (frozen, equiv,
-slack, routing, drc, lvs; `runs/trial_wgu_tile_g1200.txt`,
-`runs/trial_wgu_g1200.txt`). The top trial's sign-off was killed three
+slack, routing, drc, lvs; `runs/trial_wgu_tile_g1200.txt` and
+`runs/trial_wgu_g1200.txt` in the history of `runs/` at 17d6bd1). The top trial's sign-off was killed three
 times by the machine running out of memory beside the release's top runs,
 and passed when run with one other sign-off beside it.
 
@@ -270,9 +307,9 @@ an empty build folder, the lock compared, rebuilt both levels and their
 views in 70 minutes and gave SIGNOFF PASS at both levels (tile 29 checks,
 top 31, the committed views compared with the rebuilt ones and the figures
 with `runs/signoff.csv`), and all 11 own checks passed
-(`runs/make_signoff.txt`). The release bars (`signoff run --release`) then
+(`runs/make_signoff.txt` at 1338f3a). The release bars (`signoff run --release`) then
 passed in the same clone, the tile's with 29 checks
-(`runs/release_wgu_tile.txt`) and the top's with 31 (`runs/release_wgu.txt`). The figures of release 1.2
+(`runs/release_wgu_tile.txt`) and the top's with 31 (`runs/release_wgu.txt`), both in the history of `runs/` at 1338f3a. The figures of release 1.2
 in the table are those of these runs. A dry run of `.ci/run` on f9c1589 in
 a fresh clone with an empty HOME ran to its end in 876 s, with every
 check and test passing and no failed make target.
@@ -405,7 +442,9 @@ the ASAP7 platform files of the installed OpenROAD flow.
 | `make top` | the top to GDS on the tile's views |
 | `make views` | the hand-off views of both levels (Views) |
 | `make pictures` | the floorplan pictures of both levels, copied to `runs/` |
-| `make signoff` | every level from a clean checkout to GDS with its views, then `signoff` on the tile at both grades (`wgu_tile`, `wgu_tile_g1200`), the top at both grades (`wgu`, `wgu_g1200`), then the own checks |
+| `make signoff` | every level from a clean checkout to GDS with its views, then `signoff` on the tile at both grades (`wgu_tile`, `wgu_tile_g1200`), the top at both grades (`wgu`, `wgu_g1200`), the eight power windows with the power check alone (`signoff/*_steady.toml`, `signoff/*_idle.toml`; the tile's beside the top's whole runs), then the own checks |
+| `make power-tables` | the power record's tables of each grade and window, `runs/power_<release>_<grade>[_<window>].txt`, from the runs in `build/signoff` (`POWER_RELEASE`, `POWER_RUNS`) |
+| `make power-windows` | the windows' start and end at each grade, from a probe run of the workload, written into the windowed configurations |
 | `make checks` | the own checks: scan shift, reset with unknowns, feeder latency, utilization, SLVT share, summed static drop and flat timing at each grade, the hand-off LEF against the layouts, spare reach and the revision |
 | `make tile-endpoints`, `make top-endpoints` | every setup endpoint of a level's final database under `ENDPOINT_SLACK_PS`, timed in the flow at the layout grade, sorted into classes of paths (records 113 and 114) |
 | `make trial-tile`, `make trial-top` | the metal-only trials on copies of the released layouts, each in its own build folder; `make trial-tile-signoff` and `make trial-top-signoff` judge them |
