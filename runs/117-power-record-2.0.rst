@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 117: where release 2.0's power goes, by part, unit and kind
-==========================================================
+===========================================================
 
 Release 2.0's sign-off gives 173.1 mW at 833 ps and 156.1 mW at 941 ps on
 the testbench's workload (runs of commit f162696's files,

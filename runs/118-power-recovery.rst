@@ -1,6 +1,6 @@
-===================================================================
+======================================================================
 118: power recovery at both grades (tile run 010, top runs 159 to 162)
-===================================================================
+======================================================================
 
 Every run of this record was built by ``make`` on 8 threads (tile) and 4
 threads (top) at the 1.2 GHz grade, from release 2.0's floorplans, pins,
@@ -43,19 +43,19 @@ gradient data held at the column repeaters (run 159's and 162's RTL) and
 Top
 ===
 
-=====  ==============================================  =========  =========  ========  =======  ======  =======
-Run    Change                                          Tree       After tree Routed    Hold FF  Cells   SLVT
-=====  ==============================================  =========  =========  ========  =======  ======  =======
-158    release 2.0                                     868, 20.3  -24.2      +21.1     +9.1     65,660  19.7%
-159    macros, collector entries, job copy and         1,007,     -65.7      -8.0,     +5.2     63,395  17.7%
-       gradient repeater behind gates                  26.4                  +3.2
-160    buffer pairs' gates only                        800, 19.8  -9.8       +13.0     +8.9     63,530  19.4%
-160r   run 160 and power recovery on the routed top    800, 19.8  -9.8       +11.4     +9.0     63,568  19.3%
-161    run 160, collector entries and job copy behind  956, 23.9  -66.5      -30.3     +5.5     63,402  19.3%
+=====  ===============================================  =========  ==========  ==============  =======  ======  =======
+Run    Change                                           Tree       After tree  Routed          Hold FF  Cells   SLVT
+=====  ===============================================  =========  ==========  ==============  =======  ======  =======
+158    release 2.0                                      868, 20.3  -24.2       +21.1           +9.1     65,660  19.7%
+159    macros, collector entries, job copy and          1,007,     -65.7       -8.0,           +5.2     63,395  17.7%
+       gradient repeater behind gates                   26.4                   +3.2
+160    buffer pairs' gates only                         800, 19.8  -9.8        +13.0           +8.9     63,530  19.4%
+160r   run 160 and power recovery on the routed top     800, 19.8  -9.8        +11.4           +9.0     63,568  19.3%
+161    run 160, collector entries and job copy behind   956, 23.9  -66.5       -30.3           +5.5     63,402  19.3%
        gates, gradient repeater data held by an enable
-162    run 160, gradient repeater data held by an      863, 20.1     -11.5     -1.0 (stopped)    --   --  --
+162    run 160, gradient repeater data held by an       863, 20.1  -11.5       -1.0 (stopped)  --       --      --
        enable
-=====  ==============================================  =========  =========  ========  =======  ======  =======
+=====  ===============================================  =========  ==========  ==============  =======  ======  =======
 
 Tree: clock buffers of ``clk`` and wire in mm after the tree builder;
 setup and hold in ps in the flow; cells with spares.

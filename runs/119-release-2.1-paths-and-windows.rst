@@ -33,15 +33,15 @@ Windows
 The block's power in each window at 833 ps is listed in the following table
 (mW), release 2.0 from record 117.
 
-==============  ========  ========  ========  ========  ========  ========
-Part            2.0 whole 2.1 whole 2.0 steady 2.1 steady 2.0 idle 2.1 idle
-==============  ========  ========  ========  ========  ========  ========
-Top's own       50.54     49.67     58.86     57.84     22.68     22.29
-Tiles (8)       71.17     62.05     79.06     70.14     45.93     34.94
-Macros, model   27.35     21.63     27.57     27.60     26.87     1.03
-Macros, fixed   24.00     24.00     24.00     24.00     24.00     24.00
-Block           173.06    157.35    189.49    179.58    119.48    82.27
-==============  ========  ========  ========  ========  ========  ========
+==============  =========  =========  ==========  ==========  ========  ========
+Part            2.0 whole  2.1 whole  2.0 steady  2.1 steady  2.0 idle  2.1 idle
+==============  =========  =========  ==========  ==========  ========  ========
+Top's own       50.54      49.67      58.86       57.84       22.68     22.29
+Tiles (8)       71.17      62.05      79.06       70.14       45.93     34.94
+Macros, model   27.35      21.63      27.57       27.60       26.87     1.03
+Macros, fixed   24.00      24.00      24.00       24.00       24.00     24.00
+Block           173.06     157.35     189.49      179.58      119.48    82.27
+==============  =========  =========  ==========  ==========  ========  ========
 
 The steady state falls by 5.2%, all of it in the tiles; the macros are
 accessed in every steady cycle. The idle block falls by 31%: the macros'
