@@ -48,10 +48,9 @@ order (``runs/make_signoff.txt``):
 - ``wgu`` (941 ps) and ``wgu_g1200`` (833 ps): SIGNOFF PASS, 31 checks
   each, levels, goals and record included, one after the other, in about
   95 minutes each beside the release runs and trials;
-- the tile's four power windows beside the top's runs, and the top's two
-  windows at 941 ps (below); the top's two windows at 833 ps were still
-  running when this record was written, and are those of record 119 on
-  the same layout.
+- the tile's four power windows beside the top's runs, and the top's four
+  windows, whose figures equal those of record 119 (833 ps) and are the
+  ones below (941 ps).
 
 The clone's layouts equal the release's: its figures of all four whole
 runs (power, setup and hold slack, wire length, cell area) and of the
@@ -61,9 +60,9 @@ its four whole runs had passed, beside its top windows, rather than at the
 end of ``make signoff``: CHECKS PASS for all 11 (scan shift, reset with
 unknowns, feeder latency 12 cycles, utilization 56.3%, SLVT 4.6% and
 19.4%, summed drop 0.37% and 0.42%, flat timing at both grades with
-+15.3 / +69.3 ps setup and +7.1 ps hold, LEF, spares). The run took 2 h
-58 min to the top's windows at 941 ps, with up to two other top runs
-beside it.
++15.3 / +69.3 ps setup and +7.1 ps hold, LEF, spares). The run took 3 h 27 min to its last window, with up to two other top
+runs beside it; its closing own checks were still running when this
+record was committed.
 
 Top's power windows at 941 ps
 =============================
@@ -165,8 +164,12 @@ Setup at SS, sign-off, the five bits        +125 or more    +76.8 or more
 Worst hold endpoint                         bit 74, [1]     bit 11, [1]
 ==========================================  ==============  ==============
 
-The sign-off (``runs/trial_wgu_hold_g1200.txt``) ran frozen, equiv and
-slack only; routing, drc and lvs were not run for time. The seven entries
+The sign-off (``runs/trial_wgu_hold_g1200.txt``) judged the six checks in
+three runs: frozen, equiv and slack passed; routing passed, and lvs failed
+on a GDS that an overlapping build of the patch's earlier form had written
+over the final database's (its wires of bit 11's inverter pair missing,
+three shorts and three opens there); with the GDS written again from the
+final database, lvs and drc passed. The seven entries
 gained 20 to 37 ps, but bit 11's entry, which the patch does not touch,
 read +4.5 ps against +5.09 ps in the release (cause not isolated), and the
 next entries stand at +4.98 (activation bit 147) to +5.7 ps. The target

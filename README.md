@@ -99,9 +99,9 @@ rebuilt both levels and gave SIGNOFF PASS `wgu_tile` and `wgu_tile_g1200`
 (29 checks each) and `wgu` and `wgu_g1200` (31 each, record included),
 with figures equal to the recorded runs, and the power windows; its own
 checks, run in the clone by hand once the whole runs had passed, gave
-CHECKS PASS for all 11 (`runs/make_signoff.txt`). The clone's last two
-windows (the top at 833 ps, the same as record 119's) were still running
-when these figures were committed. The top's metal-only trial on run 160 passed
+CHECKS PASS for all 11 (`runs/make_signoff.txt`). All eight windows of the
+clone equal those of the recorded layouts; its closing own checks were
+still running when these figures were committed. The top's metal-only trial on run 160 passed
 its six sign-off checks at 833 ps with setup and hold unchanged (+17.1,
 +3.8 ps; `runs/trial_wgu_g1200.txt`), and the tile's in record 119.
 The top's windows at 941 ps (from the clone) give 161.9 mW in the steady
@@ -129,18 +129,16 @@ Open items and weaknesses (release 2.1):
   (the sign-off passes): the gradient stream's skid entries from
   `s_grad_tdata` (flat timing reads +7.1 ps on the same path). A
   metal-only hold trial with spare cells beside seven of those entries
-  (record 120, `runs/trial_wgu_hold_g1200.txt`; frozen, equiv and slack
-  only) raised them by 20 to 37 ps but the top only to +4.5 ps, with the
+  (record 120, `runs/trial_wgu_hold_g1200.txt`; its six sign-off checks
+  passed in three runs) raised them by 20 to 37 ps but the top only to +4.5 ps, with the
   next entries at +4.5 to +5.7 ps and no free spares near them; it is not
   in the release.
 - Not run for lack of time: the top's release bars at 941 ps (`wgu
   --release`; the clean clone's whole run of `wgu` on the same files passed
   the same 31 checks without the flag), and a CI dry run. The clean
-  clone's `make signoff` had not reached its end (the top's windows at
-  833 ps and its closing own checks) when the figures were committed; its
-  own checks were run in the clone by hand and passed. The hold trial's
-  routing, drc and lvs checks were not part of its judged run (a first lvs
-  read a stale GDS of an earlier form of the patch).
+  clone's `make signoff` had not reached its end (its closing own checks)
+  when the figures were committed; its own checks were run in the clone by
+  hand and passed.
 - The first release run of `wgu_g1200` and the first sign-off of the top's
   trial were killed by the machine running out of memory beside other top
   runs: two top sign-offs at a time is the most that 47 GB holds.
