@@ -55,14 +55,12 @@ order (``runs/make_signoff.txt``):
 The clone's layouts equal the release's: its figures of all four whole
 runs (power, setup and hold slack, wire length, cell area) and of the
 tile's windows are equal to the last digit to those of the recorded runs.
-The own checks (``make checks``) were run in the clone by hand as soon as
-its four whole runs had passed, beside its top windows, rather than at the
-end of ``make signoff``: CHECKS PASS for all 11 (scan shift, reset with
+The own checks (``make checks``) were also run in the clone by hand as
+soon as its four whole runs had passed, beside its top windows: CHECKS PASS for all 11 (scan shift, reset with
 unknowns, feeder latency 12 cycles, utilization 56.3%, SLVT 4.6% and
 19.4%, summed drop 0.37% and 0.42%, flat timing at both grades with
-+15.3 / +69.3 ps setup and +7.1 ps hold, LEF, spares). The run took 3 h 27 min to its last window, with up to two other top
-runs beside it; its closing own checks were still running when this
-record was committed.
++15.3 / +69.3 ps setup and +7.1 ps hold, LEF, spares). The run took 5 h 31 min whole, with up to two other top runs beside it,
+and its closing own checks passed as well (CHECKS PASS, 11).
 
 Top's power windows at 941 ps
 =============================

@@ -97,11 +97,9 @@ checks) (`runs/release_*.txt`); the top's release bars at 941 ps (`wgu`)
 were not run. In a fresh clone of a5f2fb0 with an empty build folder, `make signoff`
 rebuilt both levels and gave SIGNOFF PASS `wgu_tile` and `wgu_tile_g1200`
 (29 checks each) and `wgu` and `wgu_g1200` (31 each, record included),
-with figures equal to the recorded runs, and the power windows; its own
-checks, run in the clone by hand once the whole runs had passed, gave
-CHECKS PASS for all 11 (`runs/make_signoff.txt`). All eight windows of the
-clone equal those of the recorded layouts; its closing own checks were
-still running when these figures were committed. The top's metal-only trial on run 160 passed
+with figures equal to the recorded runs, and the power windows; and its own
+checks gave CHECKS PASS for all 11, in 5 h 31 min beside the release runs and trials (`runs/make_signoff.txt`).
+All eight windows of the clone equal those of the recorded layouts. The top's metal-only trial on run 160 passed
 its six sign-off checks at 833 ps with setup and hold unchanged (+17.1,
 +3.8 ps; `runs/trial_wgu_g1200.txt`), and the tile's in record 119.
 The top's windows at 941 ps (from the clone) give 161.9 mW in the steady
@@ -115,7 +113,7 @@ steady-state target at 833 ps (179.6 against 189.5 mW, -5.2%) and at 941 ps (161
 the power record with its parts within 1%; leakage and SLVT share at or
 under release 2.0's; port-register spread, feeder latency, drop,
 utilization, spares, revision, outlines, pins and chains; both metal-only
-trials on the new layouts, six sign-off checks each.
+trials on the new layouts, six sign-off checks each; `make signoff` whole in a clean clone with an empty build folder.
 
 Open items and weaknesses (release 2.1):
 
@@ -135,10 +133,7 @@ Open items and weaknesses (release 2.1):
   in the release.
 - Not run for lack of time: the top's release bars at 941 ps (`wgu
   --release`; the clean clone's whole run of `wgu` on the same files passed
-  the same 31 checks without the flag), and a CI dry run. The clean
-  clone's `make signoff` had not reached its end (its closing own checks)
-  when the figures were committed; its own checks were run in the clone by
-  hand and passed.
+  the same 31 checks without the flag), and a CI dry run.
 - The first release run of `wgu_g1200` and the first sign-off of the top's
   trial were killed by the machine running out of memory beside other top
   runs: two top sign-offs at a time is the most that 47 GB holds.
