@@ -91,10 +91,14 @@ the list of open items, not here.
        restarted inside a pass, so every later pass was shifted.
      - medium
      - AXI4-Lite writes to job control are held off while the core is in
-       reset. The restart on a pass boundary is now made by arming (second
-       review, case 1).
+       reset. A START or ARM whose handshake falls on the first edges of the
+       reset, after its ready was decided, waits in the configuration domain
+       and takes effect once the core has left reset. The restart on a pass
+       boundary is now made by arming (second review, case 1).
      - +test=core_reset (reset at beat 100 with a START pending, access in
-       the first cycle after it)
+       the first cycle after it), configuration unit bench (START and ARM
+       handshakes on the second and third edge of a reset at both
+       alignments)
    * - R8
      - The buffer macros at about 1.6 W/mm2 dropped 2.7% with point feeds on
        50 um bumps, against a 2.0% share for the top, while a block fed over
@@ -165,8 +169,11 @@ the list of open items, not here.
      - high
      - START copies a complete parameter set, seeds included, into a
        one-entry queue. A job starts only from a queued set, and a START
-       while the queue is full is held off.
-     - +test=jobs (START queue and held-off START), +test=cfg_reset
+       while the queue is full is held off. With a stream not armed it is
+       refused with SLVERR instead, because the ARM writes behind it would
+       wait for it and the write channel would hang.
+     - +test=jobs (START queue and held-off START), +test=cfg_reset,
+       configuration unit bench (two STARTs before arming)
    * - Second review, case 3
      - Toggle crossings combined with a reset of one domain alone create
        false events after an odd number of earlier events. A core reset after

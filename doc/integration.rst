@@ -194,7 +194,9 @@ following sequence.
 #. Write the job's parameters (PASSES, SIGNS, JOB_FLAGS, SEED0 to SEED7) and
    write CONTROL with START = 1. The queue holds one job, so a START while
    it still holds a job that has not started is held off until that job
-   starts.
+   starts. Before both streams are armed such a START is refused with
+   SLVERR and queues nothing, and it must be written again after the ARM
+   writes.
 
 A configuration reset alone needs no re-arming. A running or queued job
 continues with its own parameters, and only the registers and interrupt

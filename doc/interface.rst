@@ -41,7 +41,7 @@ s_axil_wdata         in    32     cfg_clk    write data
 s_axil_wstrb         in    4      cfg_clk    write byte enables
 s_axil_wvalid        in    1      cfg_clk    write data valid
 s_axil_wready        out   1      cfg_clk    write data accepted                             0
-s_axil_bresp         out   2      cfg_clk    write response, always OKAY                     00
+s_axil_bresp         out   2      cfg_clk    write response, OKAY or SLVERR (Section 4.1)    00
 s_axil_bvalid        out   1      cfg_clk    write response valid                            0
 s_axil_bready        in    1      cfg_clk    write response accepted
 s_axil_araddr        in    12     cfg_clk    read byte address
@@ -196,7 +196,8 @@ read can be outstanding at a time. AW and W can arrive in either order or
 together, and the slave accepts both in the same cycle (``s_axil_awready``
 and ``s_axil_wready`` are equal). The write response follows the accepted
 write, and the read data follows the accepted read, each held until taken.
-Every response is OKAY. Byte enables are honoured, so a field changes only
+Every read response is OKAY, and every write response is OKAY except that of
+a refused START (below). Byte enables are honoured, so a field changes only
 where its byte is enabled. Offsets that hold no register read 0 and ignore
 writes.
 
@@ -209,12 +210,21 @@ waiting, so reads are accepted at most every second cycle.
 
 A write that is held off gets no handshake at all (``s_axil_awready`` and
 ``s_axil_wready`` stay 0) until the condition clears, and later writes wait
-behind it. Reads go on while a write is held off. Two conditions hold writes
-off:
+behind it. Reads go on while a write is held off. Each condition clears
+without a later write. Three conditions hold writes off:
 
 * A write to CONTROL, ACT_STREAM or GRAD_STREAM while STATUS.CORE_RESET is 1.
-* A write of START = 1 (with byte enable 0 set) while STATUS.QUEUE_FULL is
-  1.
+* A write of START = 1 (with byte enable 0 set) while STATUS.QUEUE_FULL is 1
+  and both streams count as armed. A stream counts as armed from the
+  handshake of its ARM write on, until a core reset that the ARM does not
+  wait over (Section 6.1).
+* A write to PASSES, SIGNS, JOB_FLAGS or a seed while a START accepted in a
+  core reset waits for the core (Section 6.1).
+
+A write of START = 1 while STATUS.QUEUE_FULL is 1 and a stream does not count
+as armed is refused, since the queued job cannot start before a later ARM
+write. It completes at once with SLVERR and queues nothing, and software
+arms the stream and writes START again.
 
 4.2 Register Map
 ----------------
@@ -335,10 +345,14 @@ in the following table.
      - The register changes at once. The running job and a queued job keep their own copies, and the new value applies from the next START.
    * - START while QUEUE_FULL is 1
      - The write is held off with no handshake until the queue empties, then completes and queues the job with the staged values at that time.
+   * - START while QUEUE_FULL is 1 and a stream does not count as armed
+     - Completes at once with SLVERR and queues nothing (Section 4.1).
    * - START while CORE_RESET is 1
      - Held off until CORE_RESET reads 0.
    * - START or ARM handshake on the edges where ``rst_n`` is first sampled low
-     - Completes with OKAY and is discarded with the core state (Section 6.1).
+     - Completes with OKAY and takes effect once the core has left reset (Section 6.1).
+   * - Write to PASSES, SIGNS, JOB_FLAGS or a seed while a START waits over a core reset
+     - Held off until the START has reached the core.
    * - Write of CONTROL with START = 0
      - Completes and does nothing.
    * - ARM write to a stream that is armed
@@ -372,21 +386,29 @@ Buffer contents, LFSR states       discarded, LFSRs return to 0x0001 + lane
 Operand streams                    disarmed, ``tready`` 0, nothing accepted
 Result stream                      ``m_res_tvalid`` 0, ``m_res_tlast`` 0
 JOBS_DONE, DISCARDED counters      0
-AXI4-Lite reads                    go on, STATUS.CORE_RESET reads 1, the ARMED,
-                                   BUSY and QUEUE_FULL bits read 0
+AXI4-Lite reads                    go on, STATUS.CORE_RESET reads 1, the ARMED
+                                   and BUSY bits read 0, QUEUE_FULL reads 1 only
+                                   while a START waits for the core
 AXI4-Lite writes                   CONTROL, ACT_STREAM and GRAD_STREAM held off,
-                                   every other register written as usual
+                                   job parameters held off while a START
+                                   waits, every other register written as usual
 Configuration registers, ``irq``   keep their values
 =================================  ===============================================
 
-The configuration side sees the core reset one ``clk`` edge after the pin,
-and a write's ready is decided one ``cfg_clk`` cycle before its handshake. A
-write to CONTROL, ACT_STREAM or GRAD_STREAM can therefore still complete with
-OKAY on the ``clk`` edge at which ``rst_n`` is first sampled low, if that is a
-``cfg_clk`` edge, or on the next ``cfg_clk`` edge after it. Such a write is
-discarded with the rest of the core state. At most one START or ARM is lost
-in this way, and none is ever doubled. No such write completes on any later
-edge until the reset has ended.
+Let f be the first ``clk`` edge at which ``rst_n`` is sampled low. The
+configuration side sees the core reset one ``clk`` edge after the pin, and a
+write's ready is decided one ``cfg_clk`` cycle before its handshake. A write
+to CONTROL, ACT_STREAM or GRAD_STREAM can therefore still complete with OKAY
+on f, if that is a ``cfg_clk`` edge, or on the next ``cfg_clk`` edge after f.
+A START or ARM whose handshake comes on f - 1 or later waits in the
+configuration domain and takes effect exactly once, on the first edge at
+which the core takes requests after the reset (Section 6.3). A START keeps
+the values staged at its handshake, and an ARM the DISCARD written with it.
+While a START waits, QUEUE_FULL reads 1 and writes to PASSES, SIGNS,
+JOB_FLAGS and the seeds are held off. A START or ARM whose handshake came
+earlier has reached the core by f and is discarded with the core state, as a
+queued job is. No other write to CONTROL, ACT_STREAM or GRAD_STREAM completes
+until the reset has ended.
 
 Core events that are still pending when the reset starts are delivered only
 if the edge at which ``rst_n`` is first sampled low is a ``cfg_clk`` edge, and
@@ -414,6 +436,10 @@ Events                             raised during the reset are dropped, not held
 START, ARM                         none can reach the core
 =================================  ===============================================
 
+A START or ARM whose handshake came before the reset takes effect, although
+its response is lost. One that still waits over a core reset (Section 6.1)
+is discarded with the configuration registers.
+
 6.3 First Access After a Reset
 ------------------------------
 
@@ -432,11 +458,15 @@ After ``rst_n`` rises, STATUS.CORE_RESET clears within 3 ``clk`` cycles of the
 first ``clk`` edge at which ``rst_n`` is sampled high, and every core register
 has left reset 3 ``clk`` cycles after that edge. The core side takes up the
 phase of ``cfg_clk`` again one ``clk`` cycle after that edge, so a START or
-ARM takes effect on the second ``clk`` edge after it at the earliest. A write held off by the reset completes after CORE_RESET
-clears. Both streams stay disarmed until software arms them (Section 2.3),
-and software must arm both after every core reset. A START accepted in the
-first cycle after the reset queues a job that waits for armed streams and
-full buffer pairs. Reads are not affected by the core reset.
+ARM takes effect on the second ``clk`` edge after it at the earliest. A START
+or ARM that waited over the reset takes effect on that second edge if it is a
+``cfg_clk`` edge, and on the third otherwise. A write held off by the reset
+completes after CORE_RESET clears. Both streams stay disarmed until an ARM
+takes effect (Section 2.3), and software must arm both after every core
+reset, where an ARM that waited over the reset counts. A START accepted in
+the first cycle after the reset queues a job that waits for armed streams and
+full buffer pairs, and a second START before both ARM writes is refused with
+SLVERR (Section 4.1). Reads are not affected by the core reset.
 
 7 Scan
 ======

@@ -254,7 +254,9 @@ assertion states it.
 The sign vector, the pass count, the reseed bit and the 16 seeds belong to a
 job. START copies the complete staged set into a one-entry queue in the core
 domain, and a job starts only from a queued set. A START while the queue is
-full is held off until the queue empties. The gradient side takes the set out
+full is held off until the queue empties if both streams are armed, and is
+refused otherwise, since the queued job could not start before a later ARM
+write (Interface Specification, Section 4.1). The gradient side takes the set out
 of the queue when it issues the job's first gradient block, and that copy
 travels with the job. The activation side takes it over with the job's first
 activation block. A register write therefore never splits a job between two
@@ -594,7 +596,9 @@ rst_n          Core domain at both levels. Discards the queued and running jobs,
                the buffer contents, pending results, pending events and counters,
                and returns the LFSRs to 0x0001 + lane. Both streams are disarmed
                and hold ``tready`` low, ``m_res_tvalid`` is low, and AXI4-Lite
-               writes to CONTROL, ACT_STREAM and GRAD_STREAM are held off.
+               writes to CONTROL, ACT_STREAM and GRAD_STREAM are held off. A
+               START or ARM accepted as the reset starts waits and takes
+               effect after it.
                STATUS.CORE_RESET reads 1. The configuration registers keep their
                values.
 cfg_rst_n      Configuration domain (top only). Every register returns to its

@@ -8,7 +8,8 @@ module wgu_cfg_cross (
   input  logic       cfg_clk,
   input  logic       cfg_rst_n,
 
-  // Requests from cfg_clk, each held for one cfg_clk cycle
+  // Requests from cfg_clk, each held until the cfg_clk edge that ends the
+  // clk cycle in which the core takes it
   input  logic       start_request,
   input  logic       act_arm_request,
   input  logic       grad_arm_request,

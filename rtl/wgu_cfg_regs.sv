@@ -104,34 +104,74 @@ module wgu_cfg_regs (
   // A START still on its way to the queue counts as a full queue.
   assign queue_view = queue_full | start_request;
 
+  // A stream counts as armed here from its ARM request on: while the request
+  // waits for the core, and after its delivery until the core's armed level
+  // comes back. Only the core reset disarms a stream, and it clears the
+  // delivered flag.
+  logic act_arm_sent;
+  logic grad_arm_sent;
+  logic streams_armed_view;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      act_arm_sent  <= 1'b0;
+      grad_arm_sent <= 1'b0;
+    end else begin
+      act_arm_sent  <= (act_arm_sent | act_arm_request) & ~act_armed & ~core_in_reset;
+      grad_arm_sent <= (grad_arm_sent | grad_arm_request) & ~grad_armed & ~core_in_reset;
+    end
+  end
+
+  assign streams_armed_view = (act_armed | act_arm_request | act_arm_sent)
+                            & (grad_armed | grad_arm_request | grad_arm_sent);
+
   // --------------------------------------------------------------------------
   // Write channel
   // --------------------------------------------------------------------------
 
   // Address and data are taken together, in whichever order they arrive.
   // Ready is raised for one cycle after both are seen and the write is
-  // allowed, so a held-off write sees no handshake at all.
+  // allowed, so a held-off write sees no handshake at all. A write is held
+  // off only on a condition that clears without a later write: the core
+  // reset, a full queue whose job has both streams armed, and a START on its
+  // way to the queue, whose staged values a parameter write must not change.
+  // A START that meets a full queue with a stream not armed is refused with
+  // SLVERR and queues nothing, since only a later ARM could empty the queue.
   logic [9:0] write_word;
   logic       write_job_control;
+  logic       write_job_params;
   logic       write_start_bit;
   logic       write_held_off;
+  logic       write_refuse;
   logic       write_ready;
+  logic       write_refused;
   logic       write_accept;
+  logic [1:0] write_response;
 
   assign write_word        = s_axil_awaddr[11:2];
   assign write_job_control = (write_word == WORD_CONTROL) | (write_word == WORD_ACT_STREAM) | (write_word == WORD_GRAD_STREAM);
+  assign write_job_params  = (write_word == WORD_PASSES) | (write_word == WORD_SIGNS) | (write_word == WORD_JOB_FLAGS)
+                           | (write_word[9:3] == WORD_SEED0[9:3]);
   assign write_start_bit   = (write_word == WORD_CONTROL) & s_axil_wstrb[0] & s_axil_wdata[0];
-  assign write_held_off    = (write_job_control & core_reset_view) | (write_start_bit & queue_view);
+  assign write_held_off    = (write_job_control & core_reset_view)
+                           | (write_start_bit & queue_view & streams_armed_view)
+                           | (write_job_params & start_request);
+  assign write_refuse      = write_start_bit & queue_view & ~streams_armed_view & ~core_reset_view;
   assign write_accept      = write_ready & s_axil_awvalid & s_axil_wvalid;
 
+  // The refusal is decided with the ready, on the same edge.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      write_ready   <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_ready    <= 1'b0;
+      write_refused  <= 1'b0;
+      s_axil_bvalid  <= 1'b0;
+      write_response <= 2'b00;
     end else begin
-      write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~s_axil_bvalid & ~write_held_off;
+      write_ready   <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~s_axil_bvalid & ~write_held_off;
+      write_refused <= write_refuse;
       if (write_accept) begin
-        s_axil_bvalid <= 1'b1;
+        s_axil_bvalid  <= 1'b1;
+        write_response <= write_refused ? 2'b10 : 2'b00;
       end else if (s_axil_bready) begin
         s_axil_bvalid <= 1'b0;
       end
@@ -140,7 +180,7 @@ module wgu_cfg_regs (
 
   assign s_axil_awready = write_ready;
   assign s_axil_wready  = write_ready;
-  assign s_axil_bresp   = 2'b00;
+  assign s_axil_bresp   = write_response;
 
   // --------------------------------------------------------------------------
   // Write strobes per register
@@ -295,15 +335,24 @@ module wgu_cfg_regs (
   // Requests to the core
   // --------------------------------------------------------------------------
 
+  // The crossing takes a request on the clk edge that ends this cfg_clk
+  // cycle unless the core is in reset in the clk cycle before it, which is
+  // the core_in_reset level sampled on this same edge. A request that the
+  // core did not take is held until it does, so a START or ARM accepted
+  // while the core reset starts takes effect once the core has left it.
+  logic start_taken;
+
+  assign start_taken = write_control & s_axil_wstrb[0] & s_axil_wdata[0] & ~write_refused;
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       start_request    <= 1'b0;
       act_arm_request  <= 1'b0;
       grad_arm_request <= 1'b0;
     end else begin
-      start_request    <= write_control & s_axil_wstrb[0] & s_axil_wdata[0];
-      act_arm_request  <= write_act_stream & s_axil_wstrb[3] & s_axil_wdata[31];
-      grad_arm_request <= write_grad_stream & s_axil_wstrb[3] & s_axil_wdata[31];
+      start_request    <= start_taken | (start_request & core_in_reset);
+      act_arm_request  <= (write_act_stream & s_axil_wstrb[3] & s_axil_wdata[31]) | (act_arm_request & core_in_reset);
+      grad_arm_request <= (write_grad_stream & s_axil_wstrb[3] & s_axil_wdata[31]) | (grad_arm_request & core_in_reset);
     end
   end
 
@@ -400,8 +449,9 @@ module wgu_cfg_regs (
   // Assertions
   // --------------------------------------------------------------------------
 
-  start_single : assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n) start_request |=> !start_request);
-  start_spaced : assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n) write_accept |-> !start_request);
-  held_off     : assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n) write_ready |-> !(write_start_bit & queue_full));
+  start_single : assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n) start_request & !core_in_reset |=> !start_request);
+  start_spaced : assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n) write_accept & (write_job_control | write_job_params) |-> !start_request);
+  held_off     : assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n) write_ready & !write_refused |-> !(write_start_bit & queue_full));
+  refused_only : assert property (@(posedge cfg_clk) disable iff (!cfg_rst_n) write_ready & write_refused |-> write_start_bit);
 
 endmodule

@@ -22,7 +22,7 @@ name = "fakeram_256x128"
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's scan flops are swapped in after the floorplan and chained after the first placement; the RTL ties scan_out[6:0] low"
+reason = "the top's scan flops are swapped in after the floorplan and chained after the first placement; the RTL ties scan_out[12:0] low"
 
 # ----------------------------------------------------------------------------
 # Structure

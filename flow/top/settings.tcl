@@ -47,7 +47,7 @@ set macro_names [dict create \
   grad_1_low  {*grad_pair_1*low*}  grad_1_high {*grad_pair_1*high*}]
 
 # Registers kept to one area because of the data flow; the boxes follow
-# from the floorplan (floorplan.tcl). A stream's 3-entry skid buffer is
+# from the floorplan (floorplan.tcl). A stream's 2-entry skid buffer is
 # enabled by control registers that the placer otherwise pulls toward the
 # configuration registers, 230 um away. The collector sits at the result
 # pins, the AXI4-Lite registers (cfg_clk) by their pins. The core side of
@@ -202,9 +202,9 @@ set eco_rounds         4
 set eco_setup_margin   55
 set eco_hold_margin    9
 # Port registers are kept within 35 ps of their mean clock arrival, against
-# the sign-off's bound of 47.05 ps: one farther is moved to a leaf within
-# 40 um whose registers are reached within 28 ps of that mean, at most four
-# to a leaf, the one closest to its own arrival. Two port registers on
+# the sign-off's bound of 41.65 ps at 833 ps: one farther is moved to a leaf
+# within 40 um whose registers are reached within 28 ps of that mean, at most
+# four to a leaf, the one closest to its own arrival. Two port registers on
 # leaves of the gradient pipeline were 67 ps late (record 111).
 set port_skew_aim      35
 set port_leaf_window   28

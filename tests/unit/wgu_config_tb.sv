@@ -123,8 +123,8 @@ module wgu_config_tb;
   logic [7:0]   grad_discard;
   logic [4:0]   events         = '0;
   logic         st_busy        = 1'b0;
-  logic         st_act_armed   = 1'b0;
-  logic         st_grad_armed  = 1'b0;
+  logic         st_act_armed;
+  logic         st_grad_armed;
   logic [15:0]  jobs_done      = '0;
   logic [15:0]  act_discarded  = '0;
   logic [15:0]  grad_discarded = '0;
@@ -181,6 +181,33 @@ module wgu_config_tb;
   );
 
   // --------------------------------------------------------------------------
+  // Stream arming
+  // --------------------------------------------------------------------------
+
+  // Each stream sets armed on the clk edge that samples its arm pulse, and
+  // only the core reset clears it, one clk register behind rst_n as in the
+  // core. A test may also force a level to check how it reads.
+  logic core_rst_n        = 1'b0;
+  logic act_stream_armed  = 1'b0;
+  logic grad_stream_armed = 1'b0;
+  bit   act_armed_forced  = 1'b0;
+  bit   grad_armed_forced = 1'b0;
+
+  always @(posedge clk) begin
+    core_rst_n <= rst_n;
+    if (!core_rst_n) begin
+      act_stream_armed  <= 1'b0;
+      grad_stream_armed <= 1'b0;
+    end else begin
+      act_stream_armed  <= act_stream_armed | act_arm;
+      grad_stream_armed <= grad_stream_armed | grad_arm;
+    end
+  end
+
+  assign st_act_armed  = act_stream_armed | act_armed_forced;
+  assign st_grad_armed = grad_stream_armed | grad_armed_forced;
+
+  // --------------------------------------------------------------------------
   // Checking
   // --------------------------------------------------------------------------
 
@@ -223,8 +250,15 @@ module wgu_config_tb;
   job_t         expected_loads [$];
   logic [7:0]   expected_act_arms [$];
   logic [7:0]   expected_grad_arms [$];
+  realtime      expected_load_times [$];
+  realtime      expected_act_arm_times [$];
+  realtime      expected_grad_arm_times [$];
   int           starts_accepted = 0;
+  int           starts_refused  = 0;
+  int           requests_dropped = 0;
   int           writes_accepted = 0;
+  logic [1:0]   expected_bresp  = 2'b00;
+  realtime      last_handshake_time = 0.0;
 
   function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] strobe);
     logic [31:0] merged;
@@ -271,19 +305,60 @@ module wgu_config_tb;
     end
   end
 
+  // Queue and arming as the write channel sees them. A stream counts as
+  // armed from its ARM handshake on, and a START counts in the queue from
+  // its handshake until its load.
+  function automatic bit start_waiting();
+    return expected_loads.size() != 0;
+  endfunction
+
+  function automatic bit queue_seen_full();
+    return job_valid || start_waiting();
+  endfunction
+
+  function automatic bit streams_seen_armed();
+    return (st_act_armed || expected_act_arms.size() != 0) && (st_grad_armed || expected_grad_arms.size() != 0);
+  endfunction
+
+  // The ready of a write, and a START's response with it, is decided on the
+  // cfg_clk edge before its handshake, so the handshake is judged by the
+  // levels kept from that edge.
+  bit queue_full_before    = 1'b0;
+  bit streams_armed_before = 1'b0;
+  bit start_waiting_before = 1'b0;
+
   // Handshake monitor, sampled on the cfg_clk edge before the design updates
   always @(posedge cfg_clk) begin
+    bit queue_full_now;
+    bit streams_armed_now;
+    bit start_waiting_now;
+    queue_full_now    = queue_seen_full();
+    streams_armed_now = streams_seen_armed();
+    start_waiting_now = start_waiting();
+
     if (!cfg_rst_n) begin
       model_reset();
     end else if (awvalid && awready && wvalid && wready) begin
       logic [31:0] merged;
       writes_accepted++;
+      expected_bresp      = 2'b00;
+      last_handshake_time = $realtime;
+      if (awaddr[11:2] inside {ADDR_PASSES[11:2], ADDR_SIGNS[11:2], ADDR_JOB_FLAGS[11:2]} || awaddr[11:5] == ADDR_SEED0[11:5]) begin
+        check(!start_waiting_before, $sformatf("job parameter %h written while a START waits for the core", awaddr));
+      end
       case (awaddr[11:2])
         ADDR_CONTROL[11:2]: begin
           if (wstrb[0] && wdata[0]) begin
             check(reset_edges < 4, "START accepted while the core is in reset");
-            expected_loads.push_back(staged_job());
-            starts_accepted++;
+            check(!(queue_full_before && streams_armed_before), "START accepted on a full queue with both streams armed");
+            if (queue_full_before && !streams_armed_before) begin
+              expected_bresp = 2'b10;
+              starts_refused++;
+            end else begin
+              expected_loads.push_back(staged_job());
+              expected_load_times.push_back($realtime);
+              starts_accepted++;
+            end
           end
         end
         ADDR_PASSES[11:2]: begin
@@ -306,6 +381,7 @@ module wgu_config_tb;
           end
           if (wstrb[3] && wdata[31]) begin
             expected_act_arms.push_back(model_act_discard);
+            expected_act_arm_times.push_back($realtime);
           end
         end
         ADDR_GRAD_STREAM[11:2]: begin
@@ -315,6 +391,7 @@ module wgu_config_tb;
           end
           if (wstrb[3] && wdata[31]) begin
             expected_grad_arms.push_back(model_grad_discard);
+            expected_grad_arm_times.push_back($realtime);
           end
         end
         ADDR_IRQ_STATUS[11:2]: begin
@@ -334,6 +411,57 @@ module wgu_config_tb;
         end
       endcase
     end
+
+    queue_full_before    = queue_full_now;
+    streams_armed_before = streams_armed_now;
+    start_waiting_before = start_waiting_now;
+  end
+
+  // First edges of a core reset and of its release
+  realtime reset_start_time      = 0.0;
+  realtime reset_release_time    = 0.0;
+  bit      reset_release_aligned = 1'b0;
+  bit      rst_n_sampled         = 1'b0;
+  bit      reset_drop_due        = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n && rst_n_sampled) begin
+      reset_start_time = $realtime;
+      reset_drop_due   = 1'b1;
+    end
+    if (rst_n && !rst_n_sampled) begin
+      reset_release_time    = $realtime;
+      reset_release_aligned = aligned_edge;
+    end
+    rst_n_sampled = rst_n;
+  end
+
+  // A START or ARM whose handshake came two clk edges or more before f, the
+  // first edge of a core reset, reached the core by f and goes with the core
+  // state, while later ones wait through the reset. Such requests are
+  // dropped on the falling edge after f, once the monitor has counted a load
+  // or pulse seen on f.
+  always @(negedge clk) begin
+    if (reset_drop_due) begin
+      realtime limit;
+      reset_drop_due = 1'b0;
+      limit          = reset_start_time - 3.0 * HALF_PERIOD;
+      while (expected_load_times.size() != 0 && expected_load_times[0] < limit) begin
+        void'(expected_loads.pop_front());
+        void'(expected_load_times.pop_front());
+        requests_dropped++;
+      end
+      while (expected_act_arm_times.size() != 0 && expected_act_arm_times[0] < limit) begin
+        void'(expected_act_arms.pop_front());
+        void'(expected_act_arm_times.pop_front());
+        requests_dropped++;
+      end
+      while (expected_grad_arm_times.size() != 0 && expected_grad_arm_times[0] < limit) begin
+        void'(expected_grad_arms.pop_front());
+        void'(expected_grad_arm_times.pop_front());
+        requests_dropped++;
+      end
+    end
   end
 
   function automatic logic [31:0] expected_read(input logic [11:0] address);
@@ -341,7 +469,7 @@ module wgu_config_tb;
     value = '0;
     case (address[11:2])
       ADDR_ID[11:2]:             value = ID_VALUE;
-      ADDR_STATUS[11:2]:         value = {27'd0, st_grad_armed, st_act_armed, st_busy, job_valid, core_in_reset_expected};
+      ADDR_STATUS[11:2]:         value = {27'd0, st_grad_armed, st_act_armed, st_busy, queue_seen_full(), core_in_reset_expected};
       ADDR_PASSES[11:2]:         value = {16'd0, model_passes};
       ADDR_SIGNS[11:2]:          value = {16'd0, model_signs};
       ADDR_JOB_FLAGS[11:2]:      value = {31'd0, model_reseed};
@@ -380,6 +508,12 @@ module wgu_config_tb;
   job_t queued_job;
   bit   queued_known    = 1'b0;
 
+  // clk edges of the last load, take and arm pulses
+  realtime last_load_edge     = 0.0;
+  realtime last_take_edge     = 0.0;
+  realtime last_act_arm_edge  = 0.0;
+  realtime last_grad_arm_edge = 0.0;
+
   always @(posedge clk) begin
     // Outputs of a core in reset
     if (!rst_n_before) begin
@@ -389,11 +523,13 @@ module wgu_config_tb;
     // Job loads, including one on the edge that takes the previous job
     if (job_valid && (!job_valid_before || job_take_before)) begin
       loads_seen++;
+      last_load_edge = $realtime - 2.0 * HALF_PERIOD;
       if (expected_loads.size() == 0) begin
         check(1'b0, "job loaded without an accepted START");
       end else begin
         job_t expected;
         expected = expected_loads.pop_front();
+        void'(expected_load_times.pop_front());
         check(job_passes_m1 == expected.passes_m1, $sformatf("loaded passes %h expected %h", job_passes_m1, expected.passes_m1));
         check(job_signs == expected.signs, $sformatf("loaded signs %h expected %h", job_signs, expected.signs));
         check(job_reseed == expected.reseed, "loaded reseed");
@@ -413,26 +549,31 @@ module wgu_config_tb;
 
     if (job_take) begin
       takes_seen++;
+      last_take_edge = $realtime;
     end
 
     // Arm pulses
     if (act_arm) begin
       act_arms_seen++;
+      last_act_arm_edge = $realtime - 2.0 * HALF_PERIOD;
       if (expected_act_arms.size() == 0) begin
         check(1'b0, "act_arm without an ARM write");
       end else begin
         logic [7:0] expected;
         expected = expected_act_arms.pop_front();
+        void'(expected_act_arm_times.pop_front());
         check(act_discard == expected, $sformatf("act_discard %0d expected %0d", act_discard, expected));
       end
     end
     if (grad_arm) begin
       grad_arms_seen++;
+      last_grad_arm_edge = $realtime - 2.0 * HALF_PERIOD;
       if (expected_grad_arms.size() == 0) begin
         check(1'b0, "grad_arm without an ARM write");
       end else begin
         logic [7:0] expected;
         expected = expected_grad_arms.pop_front();
+        void'(expected_grad_arm_times.pop_front());
         check(grad_discard == expected, $sformatf("grad_discard %0d expected %0d", grad_discard, expected));
       end
     end
@@ -449,6 +590,11 @@ module wgu_config_tb;
     if (!aligned_edge) begin
       check(dut.u_cross.event_deliver == 5'd0, "event offered on a clk edge without cfg_clk");
       check(!dut.u_cross.job_load, "job loaded on a clk edge without cfg_clk");
+    end
+
+    // A load into a full queue would replace the waiting job unseen
+    if (rst_n && dut.u_cross.job_load) begin
+      check(!job_valid || job_take, "job loaded into a full queue");
     end
 
     job_valid_before = job_valid;
@@ -485,7 +631,10 @@ module wgu_config_tb;
       check(!awready && !wready && !arready && !bvalid && !rvalid && !irq, "AXI4-Lite outputs active during cfg_rst_n");
     end else if (x_check) begin
       check(irq == irq_expected, "irq is not the OR of enabled status bits");
-      check(bresp == 2'b00 && rresp == 2'b00, "response not OKAY");
+      check(rresp == 2'b00, "read response not OKAY");
+      if (bvalid) begin
+        check(bresp == expected_bresp, $sformatf("write response %b, expected %b", bresp, expected_bresp));
+      end
     end
     irq_expected = |(dut.u_regs.irq_status & dut.u_regs.irq_enable);
 
@@ -535,6 +684,7 @@ module wgu_config_tb;
   // One write in flight, run as its own process
   bit         write_busy    = 1'b0;
   int         write_ready_seen = 0;
+  logic [1:0] last_bresp    = 2'b00;
 
   task automatic write_process(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                input int order, input int lag);
@@ -600,6 +750,7 @@ module wgu_config_tb;
         return;
       end
     end while (!bvalid);
+    last_bresp = bresp;
     #(DRIVE_DELAY);
     bready     = 1'b0;
     write_busy = 1'b0;
@@ -678,6 +829,116 @@ module wgu_config_tb;
     end
   endtask
 
+  // Arms both streams and waits for their armed levels
+  task automatic arm_streams(input logic [7:0] act_count, input logic [7:0] grad_count);
+    int edges = 0;
+    axi_write(ADDR_ACT_STREAM, 32'h8000_0000 | 32'(act_count), 4'h9);
+    check(last_bresp == 2'b00, "ACT_STREAM ARM not OKAY");
+    axi_write(ADDR_GRAD_STREAM, 32'h8000_0000 | 32'(grad_count), 4'h9);
+    check(last_bresp == 2'b00, "GRAD_STREAM ARM not OKAY");
+    while (!(st_act_armed && st_grad_armed) && edges < 16) begin
+      @(posedge clk);
+      edges++;
+    end
+    #(DRIVE_DELAY);
+    check(st_act_armed && st_grad_armed, "streams not armed after their ARM writes");
+  endtask
+
+  // Core reset from the coming clk edge on, sampled low on length edges
+  bit core_reset_running = 1'b0;
+
+  task automatic core_reset_pulse(input int length);
+    core_reset_running = 1'b1;
+    rst_n = 1'b0;
+    @(posedge clk);
+    core_in_reset_expected = 1'b1;
+    repeat (length - 1) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    @(posedge clk);
+    core_in_reset_expected = 1'b0;
+    core_reset_running = 1'b0;
+  endtask
+
+  task automatic wait_core_reset_end(input int limit);
+    int edges = 0;
+    while (core_reset_running && edges < limit) begin
+      @(posedge clk);
+      edges++;
+    end
+    #(DRIVE_DELAY);
+    check(!core_reset_running, "core reset did not end");
+  endtask
+
+  // Presents a write so that its handshake falls offset clk edges after the
+  // first edge of a core reset, or before it for a negative offset, and
+  // starts that reset. The write is presented just after a cfg_clk edge E,
+  // so its ready rises on E + 2 and its handshake falls on E + 4.
+  task automatic write_across_core_reset(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                         input int offset, input int length);
+    wait_edge(1'b0);
+    write_start(address, data, strobe);
+    repeat (3 - offset) @(posedge clk);
+    #(DRIVE_DELAY);
+    fork
+      core_reset_pulse(length);
+    join_none
+    #0;
+  endtask
+
+  function automatic string edge_name(input int offset);
+    if (offset == 0) begin
+      return "f";
+    end
+    return $sformatf("f%s%0d", (offset > 0) ? "+" : "-", (offset > 0) ? offset : -offset);
+  endfunction
+
+  function automatic int edges_between(input realtime earlier, input realtime later);
+    return int'((later - earlier) / (2.0 * HALF_PERIOD));
+  endfunction
+
+  // First clk edge after the last release that ends a cfg_clk cycle with
+  // the core out of reset, the second edge after the release at the earliest
+  function automatic realtime first_core_edge();
+    return reset_release_time + (reset_release_aligned ? 2.0 : 3.0) * 2.0 * HALF_PERIOD;
+  endfunction
+
+  // One take, sampled on an aligned clk edge
+  task automatic take_job();
+    wait_edge(1'b1);
+    take_manual = 1'b1;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    take_manual = 1'b0;
+  endtask
+
+  task automatic drain_queue();
+    int edges = 0;
+    while ((job_valid || start_waiting()) && edges < 32) begin
+      if (job_valid) begin
+        take_job();
+      end else begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+      end
+      edges++;
+    end
+    check(!job_valid, "queue not drained");
+  endtask
+
+  // Requests the model still waits for are checked as gone, then forgotten,
+  // so that a miss in one test does not spill into the next
+  task automatic expect_no_requests(input string what);
+    check(expected_loads.size() == 0, {what, ": accepted START still expected"});
+    check(expected_act_arms.size() == 0 && expected_grad_arms.size() == 0, {what, ": ARM still expected"});
+    expected_loads.delete();
+    expected_load_times.delete();
+    expected_act_arms.delete();
+    expected_act_arm_times.delete();
+    expected_grad_arms.delete();
+    expected_grad_arm_times.delete();
+  endtask
+
   // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
@@ -728,23 +989,24 @@ module wgu_config_tb;
       read_check(12'(a), "after writes to read-only and unmapped words");
     end
 
-    // Live levels
-    jobs_done      = 16'hBEEF;
-    act_discarded  = 16'h1234;
-    grad_discarded = 16'hFFFF;
-    st_busy        = 1'b1;
-    st_act_armed   = 1'b1;
+    // Live levels, with the streams not yet armed by a write
+    check(!act_stream_armed && !grad_stream_armed, "stream armed before any ARM write");
+    jobs_done         = 16'hBEEF;
+    act_discarded     = 16'h1234;
+    grad_discarded    = 16'hFFFF;
+    st_busy           = 1'b1;
+    act_armed_forced  = 1'b1;
     read_check(ADDR_STATUS, "status levels");
     read_check(ADDR_ACT_STREAM, "armed level");
     read_check(ADDR_JOBS_DONE, "job count");
     read_check(ADDR_ACT_DISCARDED, "discard count");
     read_check(ADDR_GRAD_DISCARDED, "discard count");
-    st_busy        = 1'b0;
-    st_act_armed   = 1'b0;
-    st_grad_armed  = 1'b1;
+    st_busy           = 1'b0;
+    act_armed_forced  = 1'b0;
+    grad_armed_forced = 1'b1;
     read_check(ADDR_STATUS, "status levels");
     read_check(ADDR_GRAD_STREAM, "armed level");
-    st_grad_armed  = 1'b0;
+    grad_armed_forced = 1'b0;
     jobs_done      = 16'h0000;
     act_discarded  = 16'h0000;
     grad_discarded = 16'h0000;
@@ -802,8 +1064,11 @@ module wgu_config_tb;
     check(expected_loads.size() == 0, {what, ": accepted START not loaded"});
   endtask
 
+  // The streams are armed first, so that a START meeting a full queue waits
+  // for the take rather than being refused.
   task automatic starts_once();
     auto_take = 1'b1;
+    arm_streams(8'd0, 8'd0);
     for (int round = 0; round < 8; round++) begin
       bit mid;
       mid = round[0];
@@ -849,6 +1114,7 @@ module wgu_config_tb;
   task automatic queue_full_hold();
     job_t first_job;
     auto_take = 1'b0;
+    arm_streams(8'd0, 8'd0);
     wait_cfg(8);
     check(!job_valid, "queue empty before the test");
 
@@ -1123,11 +1389,15 @@ module wgu_config_tb;
     axi_read(ADDR_ID, value);
     check(value == ID_VALUE, "first read after rst_n");
     write_wait(16, "held write after rst_n");
+
+    // The reset disarmed both streams. They are armed again so that the
+    // next START waits for the held job's take instead of being refused.
+    arm_streams(8'(history), 8'(history + 1));
     axi_write(ADDR_CONTROL, 32'h1, 4'h1);
     wait_cfg(8);
     check(loads_seen - loads_before == ((held_kind == 0) ? 2 : 1),
           $sformatf("after rst_n (%0d events before): %0d loads", history, loads_seen - loads_before));
-    check(act_arms_seen + grad_arms_seen - arms_total == ((held_kind == 0) ? 0 : 1),
+    check(act_arms_seen + grad_arms_seen - arms_total == ((held_kind == 0) ? 2 : 3),
           $sformatf("after rst_n (%0d events before): %0d arm pulses", history, act_arms_seen + grad_arms_seen - arms_total));
     for (int b = 0; b < 5; b++) begin
       check(delivered[b] == delivered_before[b], $sformatf("false event %0d after rst_n", b));
@@ -1239,8 +1509,316 @@ module wgu_config_tb;
     write_wait(16, "START near rst_n");
     wait_cfg(10);
     check(loads_seen - loads_start <= 1, $sformatf("START at offset %0d around rst_n loaded %0d times", offset, loads_seen - loads_start));
-    // A START taken by the reset is dropped from the expectations
-    expected_loads.delete();
+    expect_no_requests($sformatf("START at offset %0d around rst_n", offset));
+  endtask
+
+  // START whose handshake falls offset clk edges after f, the first edge at
+  // which rst_n is sampled low. A handshake falls only on a cfg_clk edge, so
+  // an odd offset puts f on a mid edge and an even one on an aligned edge.
+  // From f - 1 on, the START waits through the reset and loads once after
+  // it. From f - 2 back, it reaches the core by f and goes with the core
+  // state.
+  task automatic start_across_core_reset(input int offset, input int length);
+    string       name;
+    job_t        staged;
+    bit          kept;
+    int          loads_start;
+    int          loads_in_reset;
+    int          takes_start;
+    int          edges;
+    logic [31:0] value;
+
+    name      = $sformatf("START at %s, reset of %0d", edge_name(offset), length);
+    kept      = (offset >= -1);
+    auto_take = 1'b0;
+    arm_streams(8'd0, 8'd0);
+    check(!job_valid && !start_waiting(), {name, ": queue not empty before the START"});
+    stage_random_job();
+    staged      = staged_job();
+    loads_start = loads_seen;
+    takes_start = takes_seen;
+
+    // START and reset
+    write_across_core_reset(ADDR_CONTROL, 32'h1, 4'h1, offset, length);
+    write_wait(16, name);
+    check(last_bresp == 2'b00, {name, ": response not OKAY"});
+
+    // A START on its way counts as a full queue, also through the reset
+    if (length >= 12) begin
+      axi_read(ADDR_STATUS, value);
+      check(core_reset_running, {name, ": status read not within the reset"});
+      check(value[4:0] == {2'b00, 1'b0, kept, 1'b1}, $sformatf("%s: STATUS %h in the reset", name, value));
+    end
+    wait_core_reset_end(length + 8);
+    check(edges_between(reset_start_time, last_handshake_time) == offset,
+          $sformatf("%s: handshake %0d edges after f", name, edges_between(reset_start_time, last_handshake_time)));
+    loads_in_reset = loads_seen - loads_start;
+    check(loads_in_reset == ((offset <= -3) ? 1 : 0), $sformatf("%s: %0d loads before the release", name, loads_in_reset));
+
+    // One load after the reset, on the first edge the core can take it
+    edges = 0;
+    while (loads_seen - loads_start == loads_in_reset && edges < 16) begin
+      @(posedge clk);
+      edges++;
+    end
+    wait_cfg(8);
+    #(DRIVE_DELAY);
+    check(loads_seen - loads_start - loads_in_reset == int'(kept),
+          $sformatf("%s: %0d loads after the release", name, loads_seen - loads_start - loads_in_reset));
+    if (kept && loads_seen - loads_start - loads_in_reset == 1) begin
+      check(last_load_edge == first_core_edge(),
+            $sformatf("%s: loaded at %0.1f ps, expected at %0.1f ps", name, last_load_edge, first_core_edge()));
+      check({job_passes_m1, job_signs, job_reseed, job_seeds} == staged, {name, ": loaded job is not the one staged at the START"});
+    end
+    axi_read(ADDR_STATUS, value);
+    check(value[4:0] == {2'b00, 1'b0, kept, 1'b0}, $sformatf("%s: STATUS %h after the release", name, value));
+    read_check(ADDR_STATUS, {name, ": status after the release"});
+
+    drain_queue();
+    check(takes_seen - takes_start == int'(kept), {name, ": takes"});
+    expect_no_requests(name);
+  endtask
+
+  // ARM of one stream across a core reset, with the same offsets
+  task automatic arm_across_core_reset(input bit grad, input int offset, input int length);
+    string       name;
+    logic [11:0] address;
+    logic [7:0]  count;
+    bit          kept;
+    int          pulses_start;
+    int          other_start;
+    int          pulses_in_reset;
+    int          edges;
+    logic [31:0] value;
+
+    name    = $sformatf("%s ARM at %s, reset of %0d", grad ? "GRAD_STREAM" : "ACT_STREAM", edge_name(offset), length);
+    address = grad ? ADDR_GRAD_STREAM : ADDR_ACT_STREAM;
+    count   = 8'($urandom_range(1, 255));
+    kept    = (offset >= -1);
+    pulses_start = grad ? grad_arms_seen : act_arms_seen;
+    other_start  = grad ? act_arms_seen : grad_arms_seen;
+
+    // ARM and reset
+    write_across_core_reset(address, 32'h8000_0000 | 32'(count), 4'h9, offset, length);
+    write_wait(16, name);
+    check(last_bresp == 2'b00, {name, ": response not OKAY"});
+    wait_core_reset_end(length + 8);
+    check(edges_between(reset_start_time, last_handshake_time) == offset,
+          $sformatf("%s: handshake %0d edges after f", name, edges_between(reset_start_time, last_handshake_time)));
+    pulses_in_reset = (grad ? grad_arms_seen : act_arms_seen) - pulses_start;
+    check(pulses_in_reset == 0, $sformatf("%s: %0d pulses before the release", name, pulses_in_reset));
+    check(!(grad ? st_grad_armed : st_act_armed), {name, ": stream armed at the release"});
+
+    // One pulse after the reset, then the stream reads armed
+    edges = 0;
+    while ((grad ? grad_arms_seen : act_arms_seen) == pulses_start && edges < 16) begin
+      @(posedge clk);
+      edges++;
+    end
+    wait_cfg(8);
+    #(DRIVE_DELAY);
+    check((grad ? grad_arms_seen : act_arms_seen) - pulses_start == int'(kept),
+          $sformatf("%s: %0d pulses after the release", name, (grad ? grad_arms_seen : act_arms_seen) - pulses_start));
+    check((grad ? act_arms_seen : grad_arms_seen) == other_start, {name, ": pulse on the other stream"});
+    if (kept && (grad ? grad_arms_seen : act_arms_seen) - pulses_start == 1) begin
+      check((grad ? last_grad_arm_edge : last_act_arm_edge) == first_core_edge(),
+            $sformatf("%s: pulse at %0.1f ps, expected at %0.1f ps", name, grad ? last_grad_arm_edge : last_act_arm_edge, first_core_edge()));
+      check((grad ? grad_discard : act_discard) == count, {name, ": DISCARD carried to the stream"});
+    end
+    check((grad ? st_grad_armed : st_act_armed) == kept, {name, ": modelled stream level"});
+    axi_read(address, value);
+    check(value == {kept, 23'd0, count}, $sformatf("%s: read %h", name, value));
+    read_check(address, {name, ": stream register"});
+    read_check(ADDR_STATUS, {name, ": status"});
+    expect_no_requests(name);
+  endtask
+
+  // With a stream disarmed, a START on a full queue completes with SLVERR
+  // and queues nothing, so the ARM writes behind it can still come. With both
+  // armed, it waits for the take as before.
+  task automatic start_on_full_queue();
+    job_t        job_a;
+    job_t        job_b;
+    job_t        job_c;
+    int          loads_start;
+    int          takes_start;
+    int          edges;
+    int          steps;
+    logic [31:0] value;
+
+    // Both resets over, streams disarmed by the core reset
+    auto_take    = 1'b0;
+    take_waiting = 1'b0;
+    drain_queue();
+    wait_edge(1'b0);
+    core_reset_pulse(4);
+    wait_cfg(4);
+    check(cfg_rst_n && rst_n && !st_act_armed && !st_grad_armed, "streams armed after a core reset");
+    read_check(ADDR_STATUS, "streams disarmed");
+    loads_start = loads_seen;
+    takes_start = takes_seen;
+
+    // Job a queued
+    stage_random_job();
+    job_a = staged_job();
+    axi_write(ADDR_CONTROL, 32'h1, 4'h1);
+    check(last_bresp == 2'b00, "first START not OKAY");
+    wait_cfg(4);
+    axi_read(ADDR_STATUS, value);
+    check(value[4:0] == 5'b00010, $sformatf("STATUS %h with job a queued", value));
+    check(loads_seen - loads_start == 1, "job a not loaded");
+
+    // Job b refused, within a bounded time
+    stage_random_job();
+    axi_write(ADDR_SIGNS, 32'(~job_a.signs), 4'h3);
+    job_b = staged_job();
+    write_start(ADDR_CONTROL, 32'h1, 4'h1);
+    write_wait(8, "START on a full queue with the streams disarmed");
+    if (write_busy) begin
+      // A held START blocks every later write, so the job is taken to free the channel
+      take_job();
+      write_wait(16, "START freed by a take");
+    end
+    check(last_bresp == 2'b10, $sformatf("START on a full queue with the streams disarmed: response %b", last_bresp));
+    wait_cfg(8);
+    check(loads_seen - loads_start == 1, "refused START queued a job");
+    check(job_valid && {job_passes_m1, job_signs, job_reseed, job_seeds} == job_a, "queue no longer holds job a");
+    read_check(ADDR_STATUS, "after the refused START");
+
+    // W1C and ARM writes behind it complete
+    raise_event(EVENT_OVERFLOW, 1'b0);
+    wait_cfg(4);
+    expected_irq_status[EVENT_OVERFLOW] = 1'b1;
+    read_check(ADDR_IRQ_STATUS, "event behind the refused START");
+    axi_write(ADDR_IRQ_STATUS, 32'(1 << EVENT_OVERFLOW), 4'h1);
+    check(last_bresp == 2'b00, "IRQ_STATUS clear not OKAY");
+    read_check(ADDR_IRQ_STATUS, "cleared behind the refused START");
+    arm_streams(8'd0, 8'd0);
+    read_check(ADDR_STATUS, "armed with job a queued");
+
+    // Job a runs, and only job a
+    check({job_passes_m1, job_signs, job_reseed, job_seeds} == job_a, "job a changed before its take");
+    if (job_valid) begin
+      take_job();
+    end
+    wait_cfg(8);
+    check(loads_seen - loads_start == 1 && takes_seen - takes_start == 1,
+          $sformatf("%0d loads and %0d takes after a refused START", loads_seen - loads_start, takes_seen - takes_start));
+    check(!job_valid, "queue not empty after job a");
+    check(job_b != job_a, "jobs a and b staged alike");
+    expect_no_requests("refused START");
+
+    // Both streams armed: the START waits for the take
+    drain_queue();
+    stage_random_job();
+    axi_write(ADDR_CONTROL, 32'h1, 4'h1);
+    check(last_bresp == 2'b00, "START on an empty queue not OKAY");
+    stage_random_job();
+    job_c        = staged_job();
+    loads_start  = loads_seen;
+    write_ready_seen = 0;
+    write_start(ADDR_CONTROL, 32'h1, 4'h1);
+    wait_cfg(30);
+    check(write_busy && write_ready_seen == 0, "START taken on a full queue with both streams armed");
+    take_job();
+    write_wait(16, "START held by a full queue with both streams armed");
+    check(last_bresp == 2'b00, "held START not OKAY");
+    check(last_handshake_time > last_take_edge, "held START taken before the queue emptied");
+    edges = 0;
+    while (loads_seen == loads_start && edges < 16) begin
+      @(posedge clk);
+      edges++;
+    end
+    #(DRIVE_DELAY);
+    check(loads_seen - loads_start == 1, "held START not loaded after the take");
+    check({job_passes_m1, job_signs, job_reseed, job_seeds} == job_c, "held START loaded other values");
+    drain_queue();
+    expect_no_requests("START held by a full queue");
+
+    // The START is presented as soon as the last ARM response arrives, when
+    // the core's armed level has not yet come back, and must still wait for
+    // the take. Either stream's ARM goes last.
+    for (int last = 0; last < 2; last++) begin
+      wait_edge(1'b0);
+      core_reset_pulse(3);
+      wait_cfg(4);
+      stage_random_job();
+      axi_write(ADDR_CONTROL, 32'h1, 4'h1);
+      check(last_bresp == 2'b00, "START after a core reset not OKAY");
+      stage_random_job();
+      job_c = staged_job();
+      axi_write(last ? ADDR_ACT_STREAM : ADDR_GRAD_STREAM, 32'h8000_0000, 4'h9);
+      write_start(last ? ADDR_GRAD_STREAM : ADDR_ACT_STREAM, 32'h8000_0000, 4'h9);
+      steps = 0;
+      while (write_busy && steps < 256) begin
+        #(DRIVE_DELAY);
+        steps++;
+      end
+      check(!write_busy && last_bresp == 2'b00, "last ARM before the START not completed with OKAY");
+      check(last ? !st_grad_armed : !st_act_armed, "armed level back before the START behind the ARM");
+      loads_start      = loads_seen;
+      write_ready_seen = 0;
+      write_start(ADDR_CONTROL, 32'h1, 4'h1);
+      wait_cfg(30);
+      check(write_busy && write_ready_seen == 0, "START right behind an ARM not held by the full queue");
+      if (job_valid) begin
+        take_job();
+      end
+      write_wait(16, "START right behind an ARM");
+      check(last_bresp == 2'b00, "START right behind an ARM not OKAY");
+      wait_cfg(4);
+      check(loads_seen - loads_start == 1 && {job_passes_m1, job_signs, job_reseed, job_seeds} == job_c,
+            "START right behind an ARM not loaded with its values");
+      drain_queue();
+      expect_no_requests("START right behind an ARM");
+    end
+  endtask
+
+  // A PASSES write behind a START that waits through a core reset gets its
+  // handshake only after the START has loaded, and the job keeps the old value
+  task automatic params_behind_held_start(input int offset);
+    string       name;
+    job_t        staged;
+    logic [15:0] passes_new;
+    int          loads_start;
+    int          edges;
+
+    name      = $sformatf("PASSES behind a START at %s", edge_name(offset));
+    auto_take = 1'b0;
+    arm_streams(8'd0, 8'd0);
+    check(!job_valid && !start_waiting(), {name, ": queue not empty before the START"});
+    stage_random_job();
+    staged      = staged_job();
+    passes_new  = ~staged.passes_m1;
+    loads_start = loads_seen;
+
+    write_across_core_reset(ADDR_CONTROL, 32'h1, 4'h1, offset, 16);
+    write_wait(16, name);
+    check(last_bresp == 2'b00, {name, ": START not OKAY"});
+    check(core_reset_running, {name, ": START response after the reset"});
+
+    // PASSES presented in the reset
+    write_ready_seen = 0;
+    write_start(ADDR_PASSES, 32'(passes_new), 4'h3);
+    wait_core_reset_end(24);
+    check(write_busy && write_ready_seen == 0, {name, ": PASSES taken in the reset"});
+    write_wait(24, name);
+    check(last_bresp == 2'b00, {name, ": PASSES not OKAY"});
+    edges = 0;
+    while (loads_seen == loads_start && edges < 16) begin
+      @(posedge clk);
+      edges++;
+    end
+    #(DRIVE_DELAY);
+    check(loads_seen - loads_start == 1, $sformatf("%s: %0d loads", name, loads_seen - loads_start));
+    check(loads_seen - loads_start == 1 && last_handshake_time > last_load_edge,
+          $sformatf("%s: PASSES at %0.1f ps, START loaded at %0.1f ps", name, last_handshake_time, last_load_edge));
+    check(job_passes_m1 == staged.passes_m1, $sformatf("%s: loaded passes %h, staged %h", name, job_passes_m1, staged.passes_m1));
+    check({job_passes_m1, job_signs, job_reseed, job_seeds} == staged, {name, ": loaded job is not the one staged"});
+    check(model_passes == passes_new, {name, ": PASSES model"});
+    read_check(ADDR_PASSES, {name, ": PASSES after the load"});
+    drain_queue();
+    expect_no_requests(name);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1308,11 +1886,27 @@ module wgu_config_tb;
       start_near_core_reset(offset);
     end
 
+    // START and ARM whose handshake falls near the first edge of a core reset
+    for (int offset = 2; offset >= -3; offset--) begin
+      start_across_core_reset(offset, 3);
+      start_across_core_reset(offset, 14);
+    end
+    for (int offset = 2; offset >= -2; offset--) begin
+      arm_across_core_reset(1'b0, offset, 3 + offset[0]);
+      arm_across_core_reset(1'b1, offset, 4 - offset[0]);
+    end
+
+    // A START that meets a full queue, and job parameters behind a waiting START
+    start_on_full_queue();
+    params_behind_held_start(1);
+    params_behind_held_start(2);
+
     wait_cfg(10);
     check(period_errors == 0 && last_clk_edge > 0.0, "clock periods");
     check(expected_act_arms.size() == 0 && expected_grad_arms.size() == 0, "arm pulses outstanding at the end");
     $display("wgu_config_tb: %0d checks, %0d writes, %0d loads, %0d arm pulses, %0d same-edge clears, %0.1f ns",
              checks, writes_accepted, loads_seen, act_arms_seen + grad_arms_seen, clear_collisions, $realtime / 1000.0);
+    $display("wgu_config_tb: %0d STARTs refused, %0d requests gone with a core reset", starts_refused, requests_dropped);
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
       $display("CONFIG BENCH FAIL");
