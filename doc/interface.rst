@@ -96,8 +96,9 @@ scan_out     out   4      scan chain outputs
 The tile's ``rst_n`` must be low for at least two cycles. Only the pin
 registers take it directly, and the rest of the tile takes a registered
 copy, so ``res_valid`` and ``res_pending`` are 0 from the second edge at which
-``rst_n`` is sampled low. A transfer in the first cycle after ``rst_n`` rises
-is captured. A ``res_req`` while ``res_pending`` is 0 returns nothing.
+``rst_n`` is sampled low. A transfer sampled on the first edge at which
+``rst_n`` is sampled high is captured. Each cycle with ``res_req`` at 1 is one
+request, and a ``res_req`` while ``res_pending`` is 0 returns nothing.
 ``res_pending`` rises in the first cycle in which the shadow holds all 32
 results of a job, 12 cycles after the job's last activation block stood at
 the pins, and falls in the cycle in which the 32nd result of that job is on
@@ -106,6 +107,11 @@ in a four-state simulation until the first valid block. The parameter
 ``COLUMNS`` (1 or 2) sets the number of dot-product columns and changes no
 port. Each tile port leaves 376 ps of the cycle to the tile and 565 ps to the
 top (Specification, Section 5.3).
+
+The banks alternate from bank 0 in every job. After a job with an odd number
+of token blocks, the next job's first gradient block must not reach the pins
+before the cycle after that job's last activation block, since it is written
+into the bank that the last token block still reads.
 
 2 Operand Streams
 =================
@@ -122,8 +128,13 @@ the stream's framing event (ACT_FRAMING or GRAD_FRAMING) and changes nothing
 else. A pass written into a buffer pair is issued in the cycle its last beat
 is written.
 
-With both streams always valid and ``m_res_tready`` always 1, each stream
-accepts a beat in every cycle once armed. ``tready`` is a registered output
+With both streams always valid and ``m_res_tready`` always 1, the gradient
+stream accepts a beat in every cycle once armed. The activation stream stalls
+once, at the start of its third pass, because the first pass after arming
+pays the gradient side's 16-cycle lead (Specification, Section 3.4). The
+stall lasts 16 cycles less the number of ``clk`` cycles by which its ARM
+handshake followed the gradient stream's (10 cycles when it came 6 cycles
+later, 22 when it came 6 cycles earlier). ``tready`` is a registered output
 and may fall while ``tvalid`` is 0. A beat presented while ``tready`` is 0 is
 not taken and must be held as AXI4-Stream requires. ``tready`` is cleared
 from the ``rst_n`` pin, so it is 0 from the first ``clk`` edge at which
@@ -154,8 +165,9 @@ follows.
 After a core reset each stream is disarmed and holds ``tready`` at 0, so
 nothing is accepted. Software arms it by writing ACT_STREAM or GRAD_STREAM
 with ARM = 1 and DISCARD = N, with byte enables 3 (ARM) and 0 (DISCARD)
-set. The stream raises ``tready`` on the fourth ``clk`` edge after the edge
-of the write handshake. It then accepts beats and drops them until
+set. An ARM written with byte enable 0 off uses the DISCARD that the
+register holds. The stream raises ``tready`` on the fourth ``clk`` edge after
+the edge of the write handshake. It then accepts beats and drops them until
 it has seen N beats with TLAST (N = 0 drops nothing), counts every dropped
 beat in ACT_DISCARDED or GRAD_DISCARDED, and fills pair 0 from the next beat
 on as beat 0 of a pass. Dropped beats raise no framing and no NONFINITE
@@ -196,10 +208,10 @@ read can be outstanding at a time. AW and W can arrive in either order or
 together, and the slave accepts both in the same cycle (``s_axil_awready``
 and ``s_axil_wready`` are equal). The write response follows the accepted
 write, and the read data follows the accepted read, each held until taken.
-Every read response is OKAY, and every write response is OKAY except that of
-a refused START (below). Byte enables are honoured, so a field changes only
-where its byte is enabled. Offsets that hold no register read 0 and ignore
-writes.
+A write takes effect on its handshake edge. Every read response is OKAY, and
+every write response is OKAY except that of a refused START (below). Byte
+enables are honoured, so a field changes only where its byte is enabled.
+Offsets that hold no register read 0 and ignore writes.
 
 The slave raises ``s_axil_awready`` and ``s_axil_wready`` together for one
 cycle, in the cycle after it has seen both valid with no response
@@ -302,7 +314,18 @@ GRAD_FRAMING   as ACT_FRAMING, on the gradient stream
 The core registers each event for one ``clk`` cycle and holds it in a
 pending flop until the next ``clk`` cycle that ends on a ``cfg_clk`` edge.
 The IRQ_STATUS bit is therefore set on the first or the second ``cfg_clk``
-edge after the core's event register, at most 3 ``clk`` cycles later.
+edge after the event's edge, at most 3 ``clk`` cycles later. The event's edge
+is the following.
+
+* JOB_DONE: the edge that accepts beat 63 on ``m_res``.
+* ACT_FRAMING, GRAD_FRAMING: the edge on which the beat leaves the stream's
+  skid buffer, which is the edge after the beat is accepted when its buffer
+  pair is free.
+* OVERFLOW: the edge on which the beat enters the collector's output buffer,
+  one edge or more before the beat is offered on ``m_res``.
+* NONFINITE: the edge on which the block leaves the feeder pipeline, before
+  the job's first result beat is offered.
+
 ``irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE, and follows a
 change of either register one ``cfg_clk`` cycle later. Events of one kind
 that wait for the same ``cfg_clk`` edge set the bit once. Each event is
@@ -343,7 +366,7 @@ in the following table.
      - The bit stays set.
    * - A write to PASSES, SIGNS, JOB_FLAGS or a seed during a job
      - The register changes at once. The running job and a queued job keep their own copies, and the new value applies from the next START.
-   * - START while QUEUE_FULL is 1
+   * - START while QUEUE_FULL is 1 and both streams count as armed
      - The write is held off with no handshake until the queue empties, then completes and queues the job with the staged values at that time.
    * - START while QUEUE_FULL is 1 and a stream does not count as armed
      - Completes at once with SLVERR and queues nothing (Section 4.1).
@@ -410,9 +433,9 @@ earlier has reached the core by f and is discarded with the core state, as a
 queued job is. No other write to CONTROL, ACT_STREAM or GRAD_STREAM completes
 until the reset has ended.
 
-Core events that are still pending when the reset starts are delivered only
-if the edge at which ``rst_n`` is first sampled low is a ``cfg_clk`` edge, and
-dropped otherwise. ``rst_n`` must be low for at least three ``clk`` cycles
+An event raised on f - 1 or later is dropped. One raised earlier and not yet
+delivered is delivered on f if f is a ``cfg_clk`` edge, and dropped
+otherwise. ``rst_n`` must be low for at least three ``clk`` cycles
 (Specification, Section 8.1).
 
 6.2 Configuration Reset Alone
@@ -452,7 +475,7 @@ and is accepted on the third edge at the earliest, while a read on the
 second edge already shows CORE_RESET as 0 when the core is running. Every
 other configuration register reads its reset value, and the core domain's
 registers read their live values. An event raised before the first edge is
-dropped, and an event raised after it is delivered as usual.
+dropped, and an event raised on or after it is delivered as usual.
 
 After ``rst_n`` rises, STATUS.CORE_RESET clears within 3 ``clk`` cycles of the
 first ``clk`` edge at which ``rst_n`` is sampled high, and every core register
