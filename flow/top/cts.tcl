@@ -66,6 +66,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
+# The port budgets take their reference register when the constraints are
+# read, so they are read again on the wires, as the sign-off reads them.
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_estimate_layer
 
 report_clock_skew > $reports/cts_skew.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/cts_setup_before.txt

@@ -25,6 +25,10 @@ write_spef $results/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $results/6_final.spef
 }
+# The port budgets take their reference register when the constraints are
+# read, so they are read again on the wires, as the sign-off reads them.
+read_constraints
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -20,6 +20,10 @@ dict for {layer adjustment} $route_adjustment {
 # ----------------------------------------------------------------------------
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets take their reference register when the constraints are
+# read, so they are read again on the wires, as the sign-off reads them.
+read_constraints
+set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/grt_setup_before.txt
 set route_wns  [sta::worst_slack -max]

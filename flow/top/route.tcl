@@ -38,6 +38,10 @@ if {[catch {extract_parasitics -for_timing -ext_model_file $platform/$rc_rules} 
   puts "route: not extracted, $markers router markers: $message"
   estimate_parasitics -global_routing
 }
+# The port budgets take their reference register when the constraints are
+# read, so they are read again on the wires, as the sign-off reads them.
+read_constraints
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $reports/route_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/route_hold_paths.txt
