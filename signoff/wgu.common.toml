@@ -27,13 +27,13 @@ reason = "the top's scan flops are swapped in after the floorplan and chained af
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
-# The register file answers every access with OKAY (Eisenach-WGU Interface
-# Specification, Section 4.1): offsets that hold no register read 0 and
-# ignore writes, so both response codes are constant.
+# Every read is answered OKAY (Eisenach-WGU Interface Specification, Section
+# 4.1): offsets that hold no register read 0, so the read response is
+# constant.
 [[allow]]
 what   = "constant_output"
-names  = ["s_axil_bresp", "s_axil_rresp"]
-reason = "every access is answered OKAY, offsets without a register included (Interface Specification, Section 4.1)"
+names  = ["s_axil_rresp"]
+reason = "every read is answered OKAY, offsets without a register included (Interface Specification, Section 4.1)"
 
 # Accesses are word aligned and address bits 1:0 are ignored (Eisenach-WGU
 # Interface Specification, Section 4.1).
