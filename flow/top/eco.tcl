@@ -24,10 +24,9 @@ report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $rep
 # ----------------------------------------------------------------------------
 # Port registers' clocks
 # ----------------------------------------------------------------------------
-# As after the tree (cts.tcl), on extracted wires: a port register still
-# far from the port registers' mean arrival is moved to a nearby leaf close
-# to it, before the repair, so that the repair sees its new clock. Both
-# leaves are routed again.
+# On extracted wires, a port register still far from the port registers'
+# mean arrival is moved to a nearby leaf close to it, before the repair, so
+# that the repair sees its new clock. Both leaves are routed again.
 source $flow_top/port_clock.tcl
 global_route -start_incremental
 set port_clock_nets [even_port_clocks $port_skew_aim $port_leaf_window $port_move_radius $port_leaf_capacity \
@@ -37,40 +36,6 @@ foreach net $port_clock_nets {
 }
 global_route -end_incremental
 puts "port clocks: [llength $port_clock_nets] leaf nets changed"
-
-# ----------------------------------------------------------------------------
-# Job queue entry gate
-# ----------------------------------------------------------------------------
-# The core reset opens this gate from its pin, and the gate's clock pin is
-# reached some 115 ps before the registers' mean. The gate and its copies
-# therefore take the SLVT cell, whose enable setup at SS is about 35 ps
-# shorter than the regular cell's. The DC cells need about 77 ps of enable
-# setup at SS against about 45 ps for the plain ones, and the strongest
-# plain cell, x5, still drives a copy's few leaf buffers, so a DC gate
-# becomes the plain cell of its drive. The plain cell is narrower and keeps
-# its origin, and the nets of a changed gate are routed again.
-set entry_plain [dict create ICGx2p67DC ICGx3 ICGx4DC ICGx4 ICGx5p33DC ICGx5 ICGx6p67DC ICGx5 ICGx8DC ICGx5]
-set entry_nets {}
-set block [ord::get_db_block]
-global_route -start_incremental
-foreach cell [get_cells -quiet {u_config.u_queue.u_gate_entry.u_icg clone_*_u_config_u_queue_u_gate_entry_u_icg}] {
-  if {![regexp {^(ICG\w+)_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> base flavour]} continue
-  if {[dict exists $entry_plain $base]} {
-    set base [dict get $entry_plain $base]
-    foreach iterm [[$block findInst [get_full_name $cell]] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { lappend entry_nets $net }
-    }
-  } elseif {$flavour eq "SL"} {
-    continue
-  }
-  replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
-}
-foreach net [lsort -unique $entry_nets] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-puts "entry gate: [llength [lsort -unique $entry_nets]] nets routed again"
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires

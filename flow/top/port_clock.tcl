@@ -67,10 +67,24 @@ proc net_driver {net} {
   return NULL
 }
 
+# The leaf's family: its clock, or for a leaf below a clock gate the gate's
+# net, which the gate's copies share. Registers move only within a family.
 proc clock_of_net {net} {
   set clock ""
   regexp {^clknet_leaf_\d+_(\S+)$} [$net getName] -> clock
   return $clock
+}
+
+# Arrival at a pin of a leaf of FAMILY, by the clock that reaches it
+proc family_arrival {pin family} {
+  if {[llength [get_clocks -quiet $family]]} {
+    return [pin_arrival $pin $family]
+  }
+  foreach clock [all_clocks] {
+    set arrival [pin_arrival $pin [get_name $clock]]
+    if {$arrival ne ""} { return $arrival }
+  }
+  return ""
 }
 
 # Moves each port register farther than AIM ps from the mean to a leaf
@@ -88,7 +102,7 @@ proc even_port_clocks {aim window radius capacity report} {
   dict for {name net} $registers {
     set clock [clock_of_net $net]
     if {$clock eq ""} continue
-    set arrival [pin_arrival $name/CLK $clock]
+    set arrival [family_arrival $name/CLK $clock]
     if {$arrival eq ""} continue
     dict set arrivals $name [list $arrival $clock]
     set total [expr {$total + $arrival}]
@@ -107,7 +121,7 @@ proc even_port_clocks {aim window radius capacity report} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [is_flop $inst]} {
-        set arrival [pin_arrival [$inst getName]/CLK $clock]
+        set arrival [family_arrival [$inst getName]/CLK $clock]
         if {$arrival ne ""} {
           lappend leaves [list $net $clock $arrival {*}[inst_centre $driver]]
         }
