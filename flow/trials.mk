@@ -261,15 +261,7 @@ trial-top-bench: $(TRIAL_TOP)/rtl.patched $(CHECKS)/cells.v
 
 trial-top: $(TRIAL_TOP)/reports/changed_registers.txt trial-top-bench
 
-# ----------------------------------------------------------------------------
-# Hold trial of the top
-# ----------------------------------------------------------------------------
-# Spare buffers on the stream ports' skid entries, for hold at FF. The
-# function is unchanged, so the netlist that the layout is proven against is
-# the release's own.
-TRIAL_HOLD       := build/trial_wgu_hold
-
-$(eval $(call top_trial,hold,$(TRIAL_HOLD)))
-
-$(TRIAL_HOLD)/1_synth.v: $(TRIAL_HOLD)/release_synth.v
-	cp $< $@
+# The hold trial (trials/hold.eco, trials/hold.toml) placed spare buffers
+# beside skid entries of release 2.1's top (run 160), whose hold it was
+# meant to mend; the later layouts meet hold without it, and it runs at
+# the commit of release 2.1 (make trial-hold-signoff there).
