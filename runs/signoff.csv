@@ -1,30 +1,30 @@
 name,figure,value
 wgu,bench_macs_per_cycle,256
-wgu,cell_area_um2,9227.33
+wgu,cell_area_um2,9372.16
 wgu,core_area_um2,91969
 wgu,die_area_um2,92625.2
 wgu,excepted_endpoints,0
 wgu,exceptions,1
-wgu,hold_slack_ns,0.003753
+wgu,hold_slack_ns,0.006624
 wgu,period_ns,0.941
-wgu,power_mw,142.194
-wgu,setup_slack_ns,0.071114
-wgu,synth_cells,42558
-wgu,timed_endpoints,55699
-wgu,wire_length_um,732859
+wgu,power_mw,142.757
+wgu,setup_slack_ns,0.074136
+wgu,synth_cells,42613
+wgu,timed_endpoints,55728
+wgu,wire_length_um,755866
 wgu_g1200,bench_macs_per_cycle,256
-wgu_g1200,cell_area_um2,9227.33
+wgu_g1200,cell_area_um2,9372.16
 wgu_g1200,core_area_um2,91969
 wgu_g1200,die_area_um2,92625.2
 wgu_g1200,excepted_endpoints,0
 wgu_g1200,exceptions,1
-wgu_g1200,hold_slack_ns,0.003753
+wgu_g1200,hold_slack_ns,0.006624
 wgu_g1200,period_ns,0.833
-wgu_g1200,power_mw,157.351
-wgu_g1200,setup_slack_ns,0.017114
-wgu_g1200,synth_cells,42558
-wgu_g1200,timed_endpoints,55699
-wgu_g1200,wire_length_um,732859
+wgu_g1200,power_mw,157.989
+wgu_g1200,setup_slack_ns,0.020136
+wgu_g1200,synth_cells,42613
+wgu_g1200,timed_endpoints,55728
+wgu_g1200,wire_length_um,755866
 wgu_tile,bench_macs_per_cycle,256
 wgu_tile,cell_area_um2,2427.96
 wgu_tile,core_area_um2,4358.6
