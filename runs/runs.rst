@@ -144,8 +144,9 @@ unit, spare cells red, wires left out; ``make pictures`` draws it from the final
 - `118 <118-power-recovery.rst>`_: release 2.1, power recovery attempts (tile run 010, top runs 159 to 162).
 - `119 <119-release-2.1-paths-and-windows.rst>`_: release 2.1, worst paths at 833 ps, power windows and the tile's trial.
 - `120 <120-release-2.1-release-runs.rst>`_: release 2.1, release bars, clean build, the top's windows at 941 ps, the top's metal-only trial and a metal-only hold trial.
+- `121 <121-job-control-writes-and-layout.rst>`_: release 2.2, the job-control writes mended and the top laid out again (runs 163 to 168).
 
-The routed top of run 160 (release 2.1) is shown below (tiles and buffer macros named,
+The routed top of run 168 (release 2.2) is shown below (tiles and buffer macros named,
 cells coloured by unit, spare cells red, regions and keep-out drawn, wires left out;
 ``make pictures`` draws it from the final DEF).
 

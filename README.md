@@ -8,46 +8,148 @@ multiply-accumulates per cycle. It is hardened in ASAP7 as a feeder top
 `wgu` with eight buffer macros and eight identical tiles `wgu_tile`, in two
 speed grades on the same layouts: 1.2 GHz (833 ps) and 1.0625 GHz (941 ps).
 
-<img src="runs/wgu.png" width="380" alt="Floorplan of the routed top (run 160, release 2.1): eight tiles and eight buffer macros named, cells coloured by unit, spare cells red, placement regions dashed, keep-out hatched">
+<img src="runs/wgu.png" width="380" alt="Floorplan of the routed top (run 168, release 2.2): eight tiles and eight buffer macros named, cells coloured by unit, spare cells red, placement regions dashed, keep-out hatched">
 
 The table gives every target of the specification and of release 2.1
-against the measured results of release 2.0 and release 2.1 at each speed
+against the measured results of release 2.1 and release 2.2 at each speed
 grade. Each figure names the run in `runs/runs.rst` that made it. Sign-off
 figures are at SS (setup) and FF (hold) with 5% OCV on extracted wires.
 Figures that depend on the buffer macro rest on its typical-only view and
-are estimates. Release 2.0's layouts are tile run 009 and top run 158,
-release 2.1's tile run 010 and top run 160; each release's sign-off figures
+are estimates. Release 2.1's layouts are tile run 010 and top run 160,
+release 2.2's tile run 010 and top run 168; each release's sign-off figures
 come from its four whole runs with `--record` (`runs/signoff_*.txt` and
-`runs/signoff.csv` hold release 2.1's; release 2.0's are in their history
-at 335ed1e). Power is the sign-off's on the testbench's workload at TT;
-each buffer macro counts with its model's clock-pin energy and the limits'
-3 mW (record 117).
+`runs/signoff.csv` hold release 2.2's, made on the files of commit 3fb5c53
+for the top and 534beab for the tile; release 2.1's are in their history
+at dc04efb, release 2.0's at 335ed1e). Power is the sign-off's on the
+testbench's workload at TT; each buffer macro counts with its model's
+clock-pin energy and the limits' 3 mW (record 117).
 
-| Target | Specification or release 2.1 target | Release 2.0, 833 ps | Release 2.0, 941 ps | Release 2.1, 833 ps | Release 2.1, 941 ps | Runs |
+| Target | Specification or release 2.1 target | Release 2.1, 833 ps | Release 2.1, 941 ps | Release 2.2, 833 ps | Release 2.2, 941 ps | Runs |
 |---|---|---|---|---|---|---|
-| Power, whole workload | 2.1: at most 155.8 mW (833 ps), 140.5 mW (941 ps) | 173.1 mW | 156.1 mW | 157.4 mW (-9.1%; target missed, `signoff/pending`) | 142.2 mW (-8.9%; target missed) | 158, 160, records 117, 118 |
-| Power, steady state (passes 3 to 7) | 2.1: at least 5% below 2.0 | 189.5 mW | 170.6 mW | 179.6 mW (-5.2%, met) | 161.9 mW (-5.1%, met) | records 117, 119, 120 |
-| Power, idle (clocks running, no job) | given | 119.5 mW | 108.7 mW | 82.3 mW (-31%): macro clocks stopped | 75.7 mW (-30%) | records 117, 119, 120 |
-| Power by part: top's own, 8 tiles, macros (model + fixed) | adds up to the total within 1% | 50.5, 71.2, 27.3 + 24.0 mW | 44.8, 63.0, 24.3 + 24.0 mW | 49.7, 62.1, 21.6 + 24.0 mW | 44.0, 54.9, 19.3 + 24.0 mW | `runs/power_*.txt` |
-| Sign-off, tile | SIGNOFF PASS, release bars | PASS (28); release bars passed (29) | PASS (28); release bars passed (29) | PASS (28, `wgu_tile_g1200`); release bars passed (29) | PASS (28, `wgu_tile`); release bars passed (29) | 009, 010, record 120 |
-| Sign-off, top | SIGNOFF PASS, release bars | PASS (30); release bars passed (31) | PASS (30); release bars passed (31) | PASS (30, `wgu_g1200`); release bars passed (31) | PASS (30, `wgu`); release bars not run | 158, 160, record 120 |
-| Setup at SS, tile | 833 ps: +10 ps; 941 ps: +25 ps | +35.9 ps | +143.9 ps | +31.2 ps | +139.2 ps | 009, 010 |
-| Setup at SS, top | 833 ps: +10 ps; 941 ps: +25 ps | +15.2 ps | +69.2 ps | +17.1 ps | +71.1 ps | 158, 160 |
-| Hold at FF | +5 ps at each level | tile +6.1, top +7.8 ps | same | tile +5.7, top +3.8 ps (missed; sign-off passes; a metal-only hold trial reached +4.5 ps, record 120) | tile +5.7, top +3.8 ps (missed) | 010, 160 |
-| Flat timing, every path | setup as above; hold +3 ps | setup +11.4, hold +7.1 ps | setup +65.4, hold +7.1 ps | setup +15.3, hold +7.1 ps (met) | setup +69.3, hold +7.1 ps (met) | `make checks` |
-| Port registers' clock spread, top | within the sign-off's bound | 31.4 ps (41.65) | 31.4 ps (47.05) | 23.6 ps | 23.6 ps | 158, 160 |
-| Leakage and SLVT share | 2.1: at most release 2.0's | leakage own 0.17, tile 0.013 mW; SLVT tile 5.2%, top 19.7% | same layouts | leakage own 0.16 mW, tile 0.013 mW; SLVT tile 4.6%, top 19.4% | same layouts | 010, 160 |
+| Power, whole workload | 2.1: at most 155.8 mW (833 ps), 140.5 mW (941 ps) | 157.4 mW (-9.1%; target missed, `signoff/pending`) | 142.2 mW (-8.9%; target missed) | 158.0 mW (-8.7%; target missed, `signoff/pending`) | 142.8 mW (-8.5%; target missed) | 160, 168, records 118, 121 |
+| Power, steady state (passes 3 to 7) | 2.1: at least 5% below 2.0 | 179.6 mW (-5.2%, met) | 161.9 mW (-5.1%, met) | 180.4 mW (-4.8%; target missed, `signoff/pending`) | 162.6 mW (-4.7%; target missed) | records 119, 120, 121 |
+| Power, idle (clocks running, no job) | given | 82.3 mW (-31%): macro clocks stopped | 75.7 mW (-30%) | 82.4 mW (-31%) | 75.8 mW (-30%) | records 119, 120, 121 |
+| Power by part: top's own, 8 tiles, macros (model + fixed) | adds up to the total within 1% | 49.7, 62.1, 21.6 + 24.0 mW | 44.0, 54.9, 19.3 + 24.0 mW | 50.3, 62.1, 21.6 + 24.0 mW | 44.6, 54.9, 19.3 + 24.0 mW | `runs/power_*.txt` |
+| Sign-off, tile | SIGNOFF PASS, release bars | PASS (28, `wgu_tile_g1200`); release bars passed (29) | PASS (28, `wgu_tile`); release bars passed (29) | PASS (28, `wgu_tile_g1200`); release bars of run 010 passed in 2.1 (29) | PASS (28, `wgu_tile`); release bars of run 010 passed in 2.1 (29) | 010, record 121 |
+| Sign-off, top | SIGNOFF PASS, release bars | PASS (30, `wgu_g1200`); release bars passed (31) | PASS (30, `wgu`); release bars not run | PASS (30, `wgu_g1200`); release bars not run | PASS (30, `wgu`); release bars not run | 160, 168, record 121 |
+| Setup at SS, tile | 833 ps: +10 ps; 941 ps: +25 ps | +31.2 ps | +139.2 ps | +31.2 ps | +139.2 ps | 010 |
+| Setup at SS, top | 833 ps: +10 ps; 941 ps: +25 ps | +17.1 ps | +71.1 ps | +20.1 ps | +74.1 ps | 160, 168 |
+| Hold at FF | +5 ps at each level | tile +5.7, top +3.8 ps (missed; sign-off passes; a metal-only hold trial reached +4.5 ps, record 120) | tile +5.7, top +3.8 ps (missed) | tile +5.7, top +6.6 ps (met) | tile +5.7, top +6.6 ps (met) | 010, 168 |
+| Flat timing, every path | setup as above; hold +3 ps | setup +15.3, hold +7.1 ps (met) | setup +69.3, hold +7.1 ps (met) | setup +31.1, hold +4.8 ps (met) | setup +85.7, hold +4.8 ps (met) | `make checks` |
+| Port registers' clock spread, top | within the sign-off's bound | 23.6 ps | 23.6 ps | 36.1 ps (41.65) | 36.1 ps (47.05) | 160, 168 |
+| Leakage and SLVT share | 2.1: at most release 2.0's | leakage own 0.16 mW, tile 0.013 mW; SLVT tile 4.6%, top 19.4% | same layouts | leakage own 0.15 mW, tile 0.012 mW; SLVT tile 4.6%, top 19.1% | same layouts | 010, 168 |
 | Buffer read to tile register | at most 14 cycles | 12 cycles | 12 | 12 cycles | 12 | `make checks` |
-| Static drop, summed | at most 3% per rail | 0.46% | 0.41% | 0.42% (top 1.15%, tile 0.21%) | 0.37% (top 1.02%, tile 0.19%) | `make checks` |
-| Tile utilization | 58% +/- 2 points with spares | 59.5% | same | 56.3% | same | 010 |
-| Cells, top own, without spares | release 1.1: at most 56,000 and 8,400 um2 | 64,716, 9,261.1 um2 (missed) | same | 62,588, 9,126.6 um2 (missed; `signoff/pending`) | same | 160 |
-| Cells, tile, with spares | synthesis at most 26,000 | 12,934 synthesized; 15,155 routed | same | 10,848 synthesized; 13,001 routed | same | 010 |
-| Spare cells | a spare of each kind within 20 um (tile), 30 um (top) | tile 144 within 14.6 um; top 944 within 26.3 um | same | tile 336 within 10.0 um (1.48%); top 942 within 25.7 um (1.10%) | same | `make checks` |
-| Revision | metal-programmable, reads 0x01 | 0x01 | same | 0x01; two nets on M4 | same | 160 |
-| Metal-only trials at 833 ps | six sign-off checks each | tile and top passed (record 116) | -- | tile passed, setup +24.9 ps (`runs/trial_wgu_tile_g1200.txt`); top passed, +17.1 / +3.8 ps unchanged (`runs/trial_wgu_g1200.txt`) | -- | records 119, 120 |
-| Die, outlines, pins, pin order | frozen | 304.128 x 304.560 um; tile 46.656 x 93.420 um | same | unchanged (LEF check) | same | 010, 160 |
+| Static drop, summed | at most 3% per rail | 0.42% (top 1.15%, tile 0.21%) | 0.37% (top 1.02%, tile 0.19%) | 0.42% (top 1.19%, tile 0.21%) | 0.37% (top 1.06%, tile 0.19%) | `make checks` |
+| Tile utilization | 58% +/- 2 points with spares | 56.3% | same | 56.3% | same | 010 |
+| Cells, top own, without spares | release 1.1: at most 56,000 and 8,400 um2 | 62,588, 9,126.6 um2 (missed; `signoff/pending`) | same | 65,153, 9,271.2 um2 (missed; `signoff/pending`) | same | 168 |
+| Cells, tile, with spares | synthesis at most 26,000 | 10,848 synthesized; 13,001 routed | same | 10,848 synthesized; 13,001 routed | same | 010 |
+| Spare cells | a spare of each kind within 20 um (tile), 30 um (top) | tile 336 within 10.0 um (1.48%); top 942 within 25.7 um (1.10%) | same | tile 336 within 10.0 um (1.48%); top 943 within 26.0 um (1.09%) | same | `make checks` |
+| Revision | metal-programmable, reads 0x01 | 0x01; two nets on M4 | same | 0x01; nets on M1 to M3 | same | 168 |
+| Metal-only trials at 833 ps | six sign-off checks each | tile passed, setup +24.9 ps (`runs/trial_wgu_tile_g1200.txt`); top passed, +17.1 / +3.8 ps unchanged (`runs/trial_wgu_g1200.txt`) | -- | tile: run 010's (record 119); top: patch applied to run 168 and its bench passed (`make trial-top`), sign-off not run | -- | records 119, 121 |
+| Die, outlines, pins, pin order | frozen | unchanged (LEF check) | same | unchanged (LEF check) | same | 010, 168 |
 | Bench throughput | 256 per cycle | 256 | 256 | 256 | 256 | -- |
 | Scan chains | at most 1,000 flops each, flushed | 45 chains flushed | same | 45 chains flushed | same | `make checks` |
+
+## Release 2.2
+
+Release 2.2 mends two faults of the configuration block in one RTL change,
+laid out into a new top (run 168); the tile is release 2.1's (run 010). The function,
+latencies, throughput, outlines, pins, pin order, the eight identical
+tiles, the lock, the locked bench and the model are unchanged, and the ID
+still reads 0x57475501.
+
+- A START or ARM whose write completed with OKAY on the second or third
+  `clk` edge of a core reset, after its ready had been decided, was lost.
+  Such a request now waits in the configuration domain and takes effect
+  once the core has left reset, and writes to the job parameters wait
+  behind a START that does so.
+- A START while the queue was full was held off with no handshake; with a
+  stream not armed, the ARM writes behind it could never come and the write
+  channel hung. Such a START is now answered SLVERR and queues nothing; a
+  START on a full queue with both streams armed is held off as before
+  (Eisenach-WGU Interface Specification, Sections 4.1, 5 and 6).
+
+The configuration unit bench gained the cases of both faults and fails 100
+checks on release 2.1's RTL; the locked testbench, coverage and mutants
+pass on the new RTL (record 121). The top's first layout of the new RTL
+(run 163) missed at 833 ps at sign-off: it exposed that every layout stage
+after the clock tree took the port budgets' reference register before its
+wires existed, 22 ps earlier than the sign-off's on that tree. The flow now
+reads the constraints again on the wires, gives the job queue's entry gate
+plain clock-gate cells in place of DC cells (77 against 45 ps of enable
+setup at SS) before the detailed route, and keeps port registers behind
+clock gates near the mean as well (runs 165 to 168, record 121).
+
+The four whole sign-off runs with `--record` gave SIGNOFF PASS:
+`wgu_g1200` and `wgu` with 30 checks each on run 168 (the files of commit
+3fb5c53), and `wgu_tile_g1200` and `wgu_tile` with 28 checks each on run
+010 (commit 534beab), whose figures equal release 2.1's
+(`runs/signoff_*.txt`, `runs/signoff.csv`). `make checks` on these runs
+passed all 11 own checks: flat timing with +31.1 / +85.7 ps of setup and
++4.8 ps of hold, the summed drop at 0.42% / 0.37%, the port registers
+within 36.1 ps of their mean (bound 41.65 ps at 833 ps), feeder latency 12
+cycles, utilization 56.3%, SLVT 4.6% and 19.1%, spares, the hand-off LEF,
+the scan shift of the 45 chains and the reset with unknowns. `make tests`
+passed (7 runs and 6 proofs). The eight power windows ran again with the
+power check alone, and `make power-tables` wrote `runs/power_2.2_*.txt`
+(record 121). A dry run of `.ci/run` on commit 953b78d in a fresh clone with an
+empty HOME passed (exit 0) in 1,293 s, beside the power windows and the
+release runs.
+
+Closed: both faults of the configuration block, with the unit bench's
+cases; both levels signed off at 833 ps and 941 ps on release 2.2's
+layouts (top setup +20.1 / +74.1 ps); the top's +5 ps hold target, which
+release 2.1 missed (+6.6 ps at both grades); release 2.1's other timing,
+drop, spread, latency, utilization, spare, revision, leakage, SLVT and
+outline bars on the new layout.
+
+Open items and weaknesses (release 2.2):
+
+- The whole-workload power targets of release 2.1 stay missed: 158.0 mW
+  at 833 ps and 142.8 mW at 941 ps (`signoff/pending`), a little above
+  release 2.1's 157.4 and 142.2 mW.
+- Release 2.1's steady-state target (at least 5% below release 2.0), which
+  release 2.1 met, is missed: 180.4 mW at 833 ps (-4.8%, 0.36 mW over) and
+  162.6 mW at 941 ps (-4.7%, 0.46 mW over), from the 2,565 own cells that
+  run 168 adds to meet the sign-off's port budgets and the hold target
+  (`signoff/pending`). The idle block is 82.4 and 75.8 mW.
+- The top's own cells (65,153) and area (9,271.2 um2) miss release 1.1's
+  targets by more than release 2.1 did (62,588, 9,126.6 um2): with the
+  port budgets read on the wires the flow repairs more (against run 160:
+  hold +851 cells, rebuffering +714, scan chain +565;
+  `runs/cells_2.2_top.txt`).
+- Not run for release 2.2: the release bars (`signoff run --release`) of
+  either level, `make signoff` in a clean clone, and the top trial's sign-off
+  checks. The tile's release bars passed on the same tile layout in
+  release 2.1.
+- Two new survivors of the top's mutant draw (13 and 102) lie in the
+  mended logic, where the locked testbench never goes; the configuration
+  unit bench fails on each (`signoff/pending`).
+- A START or ARM still waiting over a core reset is discarded if
+  `cfg_rst_n` is asserted before the core takes it (Interface
+  Specification, Section 6.2), and while a START waits over a long core
+  reset, a parameter write behind it holds the write channel until the
+  reset ends.
+- Flat hold across the tile pins is +4.8 ps (bar +3 ps), against +7.1 ps
+  in release 2.1.
+- Carried over from release 2.1: the rtl check's 24 compare points on
+  random simulation; mutants 20, 93, 97 and part of 99 rest on reading; the
+  buffer macro's typical-only view and missing GDS; the tile's Liberty views
+  on the flow's extraction; no chip-level run.
+
+The trials: the tile's metal-only trial ran on run 010, which release 2.2
+keeps (record 119). `make trial-top` applies the top trial's patch and RTL
+change to a copy of run 168 (revision 0x02, and the interrupt held low in a core reset): the patch
+applies with offsets, the trial's configuration bench passes, and the
+metal-only stage rerouted 9 nets and used 8 cells with the flow's slack
+unchanged; its six sign-off checks were not run. The top's hold trial (`trials/hold.eco`,
+record 120) was made for run 160 and is no longer in the build; it runs at
+release 2.1's commit dc04efb (`make trial-hold-signoff`).
+
+To rebuild release 2.1, check out its commit and build it in an empty
+build folder: `git checkout dc04efb && make signoff`; release 2.0 with
+`git checkout a8d6c5c`, 1.2 with `git checkout f9c1589`, 1.1 with
+`git checkout 5ce91ec` and 1.0 with `git checkout 5951cc9`.
 
 ## Release 2.1
 
