@@ -14,16 +14,19 @@ as MX in the south row. The chip instantiates only ``wgu``. The tile's views
 are handed over as well, for the GDS merge and for flat timing across the
 hierarchy.
 
-These notes describe release 2.0, whose commit and runs the README gives,
-signed off at both levels and at both speed grades by the installed
-``signoff`` command. Release 2.0 keeps release 1.2's function, outline,
-pins, pin order, floorplan boxes, spare cells, revision bits and metal-only
-procedure, and closes both levels at 833 ps (Section 12, run records 113 to
-116). The figures in these notes come from the routed layouts of run 009
-(tile) and run 158 (top), signed off by whole runs with ``--record`` at
-both grades on the files of commit f162696, unless a figure names another
-run. Where a figure moved from release 1.2 (run 007, run 155), the earlier
-value and the cause are given.
+These notes describe release 2.2. Its tile is run 010, the tile of
+release 2.1, and its top is run 168, laid out again for a mended
+configuration block. A START or ARM write that is accepted as a core reset
+starts now takes effect after the reset, and a START on a full queue while
+a stream is not armed is refused with SLVERR (Section 6, and Eisenach-WGU
+Interface Specification, Sections 4.1, 5 and 6). Release 2.2 keeps release
+2.1's outline, pin groups and their order, floorplan boxes, spare cells,
+revision bits and metal-only procedure. Within the AXI4-Lite group some pins
+lie at other places than in release 2.1 (Section 9.1). Both levels are
+closed at 833 ps and signed off at both speed grades by the installed
+``signoff`` command (Section 12). The figures in these notes are those of
+run 010 (tile) and run 168 (top) unless a figure names another run or
+release.
 
 2 Views
 =======
@@ -63,9 +66,10 @@ views of the same corner. The SPEF is extracted from the final DEF with the
 kit's rules, as the sign-off extracts. The top's Liberty and SDC views are
 timed on it. The tile's Liberty views, which the top was built and signed
 off with, are timed on the layout flow's own extraction, which gives about
-12% more wire capacitance on the tile (10.84 pF against 9.66 pF). The SDC
-views are the source constraints of each mode as the sign-off read them,
-with their reference pins resolved.
+13% more wire capacitance on the tile (9.77 pF against 8.68 pF in run 010,
+the sums over the nets of the two extractions). The SDC views are the source
+constraints of each mode as the sign-off read them, with their reference
+pins resolved.
 
 3 Outline and Placement
 =======================
@@ -104,23 +108,13 @@ where the sign-off reads them. The chip's bump map must match this grid, or
 the feed points must be written again from the chip's bumps.
 
 The static drop limit of 3% per rail (21 mV of 0.7 V) counts from the
-bumps. It is shared as 0.5% inside the tile and 2.5% at the top. The
-measured drops at TT with the bench workload's activity at the 1.2 GHz
-grade, whose current is the higher, are listed in the following table
-(Section 12 gives both grades).
-
-=================================  ==========================  ===================
-Figure                             Drop                        Source
-=================================  ==========================  ===================
-Tile, worst drop                   1.45 mV (0.21%)             run 009, sign-off
-Top, worst drop of either rail     8.23 mV (1.18%)             run 158, sign-off
-Summed at a tile's pins            3.24 mV (0.46%)             ``make checks``
-=================================  ==========================  ===================
-
-The worst point of the block is therefore 1.18% below its bumps, and a drop
-of up to 1.82% (12.8 mV) in the chip's grid and bumps keeps every point of
-the block within the 3%. Each buffer macro counts as 3 mW, so the top's
-figures are estimates (Section 11).
+bumps. It is shared as 0.5% inside the tile and 2.5% at the top. Section 12
+gives the drops measured at TT with the bench workload's activity at each
+grade. At the 1.2 GHz grade, whose current is the higher, the worst point
+of the block is the top's worst point of Section 12. A drop of up to 1.81%
+(12.7 mV) in the chip's grid and bumps therefore keeps every point of the
+block within the 3%. Each buffer macro counts with its model's power and a
+fixed 3 mW, so the top's figures are estimates (Section 11).
 
 5 Clocks
 ========
@@ -137,32 +131,28 @@ uncertainty used inside the block is 28 ps for setup and 10 ps for hold.
 
 The insertion delay from each clock port to the block's sinks is given in
 the Liberty views (min_clock_tree_path and max_clock_tree_path) and is
-listed in the following table at an input slew of 10 ps. For ``clk`` the
-sinks include the tiles' clock pins. The chip balances its tree to the
-block's ports with these figures, and the port arcs already contain them.
+listed in the following table for a rising edge at an input slew of 10 ps
+(run 168). For ``clk`` the sinks include the tiles' clock pins. The chip
+balances its tree to the block's ports with these figures, and the port
+arcs already contain them.
 
-=========  ===============  ===============
+=========  ===============  ================
 Corner     ``clk`` (ps)     ``cfg_clk`` (ps)
-=========  ===============  ===============
-SS         368 to 442       396 to 435
-TT         270 to 335       284 to 316
-FF         212 to 272       219 to 247
-=========  ===============  ===============
-
-The latest ``clk`` sinks moved from 499 ps at SS in release 1.2 (run 155)
-to 442 ps in run 158, closer to release 1.1's 439 ps: the tree of release
-2.0 was built on the placement of the design synthesized for 833 ps, and
-the gradient pipeline's late leaves of release 1.2 (run record 111) are
-gone. Port registers are kept within 35 ps of their mean arrival by the
-routed repair stage; at sign-off they lie within 31.4 ps of it at SS,
-against the bound of 41.65 ps at 833 ps (5% of the period).
+=========  ===============  ================
+SS         378 to 467       402 to 443
+TT         272 to 340       292 to 323
+FF         211 to 267       227 to 254
+=========  ===============  ================
 
 Inside the top the tree runs from the north pins down the channel between
 tiles 1 and 2 to the band, and along the band to the tiles, macros and
-registers. The registers are reached at 423.8 ps on average at SS (the
-sign-off's clock check, run 158; 416.4 ps in run 155), and the port budgets
-of Section 7 count from there. In scan
-shift the tester drives both ports at 100 MHz.
+registers. The routed repair stage keeps every port register, including
+those behind clock gates, within 35 ps of the port registers' mean arrival.
+The port registers on ``clk`` are reached at 428.1 ps on average at SS (the
+sign-off's clock check, run 168), and the port budgets of Section 7 count
+from a register at that mean. Section 12 gives their spread at sign-off
+against the sign-off's bound of 5% of the period. In scan shift the tester
+drives both ports at 100 MHz.
 
 6 Resets
 ========
@@ -225,8 +215,9 @@ Every port in scan shift            10 ns        40% of the period
 ==================================  ===========  =================================
 
 Inside the top each tile port gives 565 ps of the cycle to the top and
-the rest to the tile: 376 ps at 941 ps and 268 ps at 833 ps. The worst paths of both levels at sign-off are recorded
-in run records 008 and 107.
+the rest to the tile, which keeps 376 ps at 941 ps and 268 ps at 833 ps.
+The tile's worst paths at sign-off (run 010) are recorded in run record
+119, and the top's layout runs of release 2.2 in run record 121.
 
 8 Scan
 ======
@@ -239,9 +230,9 @@ following table with the lengths of the final layouts.
 =========  =======  ============  =========  =====================================
 Chains     Clock    Flops each    Flops      Source
 =========  =======  ============  =========  =====================================
-0 to 11    clk      807           9,684      top, run 155
-12         cfg_clk  358           358        top, run 155
-13 to 44   clk      963 to 964    30,832     tile, run 007
+0 to 11    clk      807           9,684      top, run 168
+12         cfg_clk  363           363        top, run 168
+13 to 44   clk      963 to 964    30,832     tile, run 010
 =========  =======  ============  =========  =====================================
 
 Chain 13 + 4t + c is chain c of tile t. The longest chain has 964 flops, so
@@ -274,9 +265,15 @@ North         above each tile column              ``scan_in[13:44]``, ``scan_out
 North         x = 247.10 to 304.13                AXI4-Lite, ``irq``
 ============  ==================================  ==========================================
 
-The LEF has 851 signal pins (632 inputs and 219 outputs): 518 on the west
-edge and 131 on the east edge, all on M4, and 148 on M5 and 54 on M7 on the
-north edge.
+The LEF of run 168 has 851 signal pins (632 inputs and 219 outputs). There
+are 518 on the west edge and 131 on the east edge, all on M4, and 161 on M5
+and 41 on M7 on the north edge.
+
+The pins of the west, east and north groups other than AXI4-Lite lie where
+they lay in release 2.1 (run 160). Of the 107 pins of AXI4-Lite and
+``irq``, 69 lie at another place or on another layer in run 168, within the
+same stretch of the north edge (x = 247.10 to 254.0 um), so the chip's wires
+to them must follow the LEF of release 2.2.
 
 9.2 Tile
 --------
@@ -296,18 +293,19 @@ M1 and M2 rails at the west and east edges.
 From release 1.2 both levels carry spare cells and the top carries a
 metal-programmable revision, so that a fix after the base layers are made
 needs a change in metal only (Eisenach-WGU Specification, Section 11.4).
-The figures of this section come from the final databases of run 007
-(tile) and run 155 (top), read by ``checks/spare_check.py``
+The figures of this section come from the final databases of run 010
+(tile) and run 168 (top), read by ``checks/spare_check.py``
 (``make check-spares``).
 
 10.1 Spare Cells
 ----------------
 
-Spares stand in clusters. Each cluster holds one cell of each kind in the
-following table and its own TIELOx1, which ties every gate input of the
-cluster. Outputs are open. The spare flops are DFFHQNx1 with D tied low and
-the clock pin on the clock tree of the logic around the cluster; they are
-in no scan chain. Spare gates carry dont_touch, so no repair sizes, moves or
+Spares stand in clusters. Each cluster holds one cell of each gate kind in
+the following table, one spare flop for each clock whose registers stand
+near it, and its own TIELOx1, which ties every gate input of the cluster.
+Outputs are open. The spare flops are DFFHQNx1 with D tied low and the
+clock pin on the clock tree of the logic around the cluster. They are in no
+scan chain. Spare gates carry dont_touch, so no repair sizes, moves or
 removes them. The flops carry none, since the clock tree builder must take
 them as sinks, and every one reaches the final database. The kit has no
 multiplexer cell: a 2:1 multiplexer is made of the AO22x1 and the INVx1.
@@ -315,30 +313,31 @@ multiplexer cell: a 2:1 multiplexer is made of the AO22x1 and the INVx1.
 ==========  ===================  =======================  ========================
 Kind        Cell                 Tile (``spare_tile_``)   Top (``spare_top_``)
 ==========  ===================  =======================  ========================
-inv1        INVx1                12                       78
-inv2        INVx2                12                       78
-buf2        BUFx2                12                       78
-buf4        BUFx4                12                       78
-nand2       NAND2x1              12                       78
-nor2        NOR2x1               12                       78
-ao21        AO21x1               12                       78
-oa21        OA21x2               12                       78
-xor2        XOR2x2               12                       78
-ao22        AO22x1               12                       78
-dff         DFFHQNx1 on clk      12                       78
-dff_cfg     DFFHQNx1 on cfg_clk  --                       7
-tielo       TIELOx1              12                       78
-All                              144 (15.22 um2)          943 (100.98 um2)
+inv1        INVx1                28                       78
+inv2        INVx2                28                       78
+buf2        BUFx2                28                       78
+buf4        BUFx4                28                       78
+nand2       NAND2x1              28                       78
+nor2        NOR2x1               28                       78
+ao21        AO21x1               28                       78
+oa21        OA21x2               28                       78
+xor2        XOR2x2               28                       78
+ao22        AO22x1               28                       78
+dff         DFFHQNx1 on clk      28                       77
+dff_cfg     DFFHQNx1 on cfg_clk  --                       8
+tielo       TIELOx1              28                       78
+All                              336 (35.52 um2)          943 (100.98 um2)
 ==========  ===================  =======================  ========================
 
-Spare area is 0.59% of the tile's own cell area (2,573.9 um2 without
-spares) and 1.12% of the top's (9,002.9 um2 without spares). Every standard cell of the tile has a spare of each
-kind within 14.7 um (the limit is 20 um), and every standard cell of the
-top within 25.5 um (limit 30 um), between cell centres.
+Spare area is 1.48% of the tile's own cell area (12,665 cells in
+2,392.4 um2 without spares) and 1.09% of the top's (65,153 cells in
+9,271.2 um2 without spares). Every standard cell of the tile has a spare of
+each kind within 10.0 um (the limit is 20 um), and every standard cell of
+the top within 26.0 um (limit 30 um), between cell centres.
 
 Instances are named ``spare_tile_cNN_KIND`` and ``spare_top_cNNN_KIND``,
 the cluster's tie cell ``..._tielo`` and its tie net ``..._tie``. The
-tile's 12 clusters stand on a grid of 3 columns and 4 rows over its whole
+tile's 28 clusters stand on a grid of 4 columns and 7 rows over its whole
 area. The top's 78 clusters cover every part of the core where cells can
 stand, on a pitch of about 36 um, and stand in or beside every unit's area,
 as listed in the following table. ``build/checks/spares_wgu.tsv`` and
@@ -347,7 +346,7 @@ as listed in the following table. ``build/checks/spares_wgu.tsv`` and
 ==================================================  ========  ====================
 Place (top)                                         Clusters  Flop on ``cfg_clk``
 ==================================================  ========  ====================
-Configuration and AXI4-Lite, north-east             9         7
+Configuration and AXI4-Lite, north-east             9         8
 Stream strip of the band, west                      2         --
 Activation buffer macro pairs and their control     4         --
 Feeder pipelines, middle of the band                4         --
@@ -366,10 +365,10 @@ South-east, east of tile 7, beside the keep-out     7         --
 The ID register reads 0x57475501. Its lowest byte, the revision, comes from
 eight pairs of a TIEHIx1 and a TIELOx1,
 ``u_config.u_regs.g_revision[b].u_high`` and ``.u_low`` (b = 0 to 7),
-placed 0.16 to 0.91 um apart and within 0.6 um of the configuration
+placed 0.16 to 1.07 um apart and within 0.8 um of the configuration
 registers. Each bit's net joins the read logic to the cell of its pair that
 gives the bit's value (bit 0 to the tie-high cell, bits 1 to 7 to the
-tie-low cells); the other cell stays open. The nets lie on M1 to M4.
+tie-low cells), and the other cell stays open. The nets lie on M1 to M3.
 Synthesis and layout keep all sixteen cells and the bits' nets
 (dont_touch).
 
@@ -413,12 +412,10 @@ estimates.
 * Every path into and out of the eight macros at SS and FF is timed on the
   TT tables, scaled by a 10% derate, with the TT setup and hold
   requirements (50 ps). The closest is hold into a macro input at FF,
-  +14.5 ps in the layout flow's timing of the final database of run 155
-  (+14.6 ps in run 154, record 110; +12.5 ps in release 1.0's sign-off,
-  record 107). No port arc of the top's
-  Liberty views passes a macro.
-* The macros' power counts as 3 mW each, in the power figure and the static
-  drop.
+  +8.7 ps at sign-off in run 168 (write data of ``u_grad_pair_0.u_low``).
+  No port arc of the top's Liberty views passes a macro.
+* Each macro's power counts as its model's clock-pin energy and a fixed
+  3 mW, in the power figure and the static drop.
 * The top's GDS holds each macro as an empty cell, so nothing inside a
   macro has been checked for DRC, LVS or parasitics.
 
@@ -438,7 +435,8 @@ The other open items and weaknesses are listed in the README and in
 The block has two speed grades on the same layouts (Eisenach-WGU
 Specification, Section 7.1). Both levels were closed at the 1.2 GHz grade
 and are signed off at both periods. The chip picks the grade by the period
-it runs ``clk`` at; nothing inside the block changes.
+it runs ``clk`` at, and nothing inside the block changes. The figures of
+release 2.2 at each grade are listed in the following table.
 
 ==============================  ==================================  ==================================
                                 1.2 GHz grade                       1.0625 GHz grade
@@ -448,44 +446,52 @@ Sign-off configurations         ``wgu_tile_g1200``, ``wgu_g1200``   ``wgu_tile``
 Functional SDC, top             ``wgu_func_g1200.sdc``              ``wgu_func_g1063.sdc``
 Functional SDC, tile            ``wgu_tile_func_g1200.sdc``         ``wgu_tile_func_g1063.sdc``
 Setup at SS, tile               +31.2 ps                            +139.2 ps
-Setup at SS, top                +17.1 ps                            +71.1 ps
-Hold at FF, tile and top        +5.7 ps, +3.8 ps                    +5.7 ps, +3.8 ps
-Port registers' clock spread    23.6 ps at SS (bound 41.65 ps)      23.6 ps at SS (bound 47.05 ps)
-Power, whole workload           157.4 mW                            142.2 mW
-Power, steady state             179.6 mW                            161.9 mW
-Power, idle                     82.3 mW                             75.7 mW
-Top's own cells, whole run      49.7 mW                             44.0 mW
-Tile power (each of eight)      7.76 mW                             6.87 mW
+Setup at SS, top                +20.1 ps                            +74.1 ps
+Hold at FF, tile and top        +5.7 ps, +6.6 ps                    +5.7 ps, +6.6 ps
+Port registers' clock spread    36.1 ps at SS (bound 41.65 ps)      36.1 ps at SS (bound 47.05 ps)
+Power, whole workload           158.0 mW                            142.8 mW
+Power, steady state             180.4 mW                            162.6 mW
+Power, idle                     82.4 mW                             75.8 mW
+Top's own cells, whole run      50.3 mW                             44.6 mW
 Buffer macro (each)             2.70 + 3 mW                         2.41 + 3 mW
-Static drop, top's worst        1.15% (8.04 mV)                     1.02% (7.14 mV)
+Tile power, whole workload      7.76 mW                             6.87 mW
+Tile power, steady state        8.77 mW                             7.76 mW
+Tile power, idle                4.37 mW                             3.87 mW
+Static drop, top's worst        1.19% (8.34 mV)                     1.06% (7.40 mV)
 Static drop, tile's worst       0.21% (1.50 mV)                     0.19% (1.33 mV)
-Summed at a tile's pins         0.42% (2.94 mV)                     0.37% (2.60 mV)
+Summed at a tile's pins         0.42% (2.94 mV)                     0.37% (2.61 mV)
 ==============================  ==================================  ==================================
 
-The figures are those of release 2.1 (tile run 010, top run 160), from
-the four whole sign-off runs with ``--record`` (``runs/signoff_*.txt``),
-the windowed power runs (``runs/power_2.1_*.txt``, each top window with its
-tiles added by ``checks/power_record.py``) and ``make checks``. The power is
-that of the testbench's workload at each grade's period. The steady-state
-figure (activation passes 3 to 7) is what the chip should plan for a busy
-unit, and the idle figure (both clocks running, no job) for an idle one.
-Each buffer macro counts with its model's clock-pin energy, which its new
-clock gate stops in the cycles without an access, and with the limits'
-3 mW, which the sign-off adds to the model; the drop is computed at that
+The tile's figures are those of run 010 and the top's those of run 168.
+They come from the four whole sign-off runs with ``--record``, which gave
+SIGNOFF PASS with 28 checks passed at each tile grade and 30 at each top
+grade, from the windowed power runs of both levels, from the power record
+of release 2.2 (``make power-tables``), and from ``make checks``, which
+passed all 11 of its checks. A top window counts its tiles at zero, so the
+power record adds eight times the tile's window of the same grade to each
+block figure of a window. The runs were made without ``--release``, so the
+release bars were not judged on them.
+
+The power is that of the testbench's workload at each grade's period. The
+steady-state figure (activation passes 3 to 7) is what the chip should plan
+for a busy unit, and the idle figure (both clocks running, no job) for an
+idle one. Each buffer macro counts with its model's clock-pin energy, which
+its clock gate stops in the cycles without an access, and with the limits'
+3 mW, which the sign-off adds to the model. The drop is computed at that
 power (Eisenach-WGU Specification, Section 10.1).
 
-The port budgets of Section 7 are absolute at both grades for the operand
-streams (423 ps), the result stream (376 ps) and AXI4-Lite with ``irq``
-(941 ps on ``cfg_clk``): they are the delays of the cluster network and of
-the controller outside the block, which do not shrink with the core clock.
-At 833 ps the block keeps 410 ps, 457 ps and 725 ps for those port paths.
-The resets keep 50% of their clock's period (``rst_n`` 416.5 ps at
+The port budgets of Section 7 for the operand streams (423 ps), the result
+stream (376 ps) and AXI4-Lite with ``irq`` (941 ps on ``cfg_clk``) are
+absolute at both grades, since they are the delays of the cluster network
+and of the controller outside the block, which do not shrink with the core
+clock. At 833 ps the block keeps 410 ps, 457 ps and 725 ps for those port
+paths. The resets keep 50% of their clock's period (``rst_n`` 416.5 ps at
 833 ps) and the scan ports 40%. The tile's port budget of 565 ps is
 absolute as well, so the tile keeps 268 ps at 833 ps.
 
 The hand-off SDC of each grade is the block's functional constraint file
 as the sign-off reads it at that period, with the reference pins of the
-port budgets resolved on the routed layout (Section 2); the scan shift SDC
-is the same for both grades. The Liberty views serve both grades: their
-arcs do not depend on the period. The tile's slow view asks a minimum
-period of 803.6 ps at its clock pin.
+port budgets resolved on the routed layout (Section 2). The scan shift SDC
+is the same for both grades. The Liberty views serve both grades, since
+their arcs do not depend on the period. The tile's slow view asks a minimum
+period of 809.0 ps at its clock pin (run 010).

@@ -36,9 +36,9 @@ at its default of 2. One column was the fallback for a tile that came out too
 large. The first synthesis put the two-column tile at 12,980 cells (run 001),
 about half of the 24,000-cell estimate made before synthesis, so two columns
 stay and the rate stays at 256 per cycle. The tile's planned size is taken
-from that synthesis as 13,000 cells. The frozen RTL synthesizes to 12,890
-cells (runs 005 and 006), as Section 12 lists. With one column every
-activation block is issued twice and the rate is 128 per cycle.
+from that synthesis as 13,000 cells, and Section 12 lists the sizes of the
+current release. With one column every activation block is issued twice and
+the rate is 128 per cycle.
 
 The reference model (``wgu_model_pkg``, a SystemVerilog package) defines
 every result bit-exactly. Section 2 states the same arithmetic in words.
@@ -634,11 +634,10 @@ Chains      Count   Clock       Contents
 The top has 45 chains at its ports. Its RTL connects ``scan_in[13+4t +: 4]``
 and ``scan_out[13+4t +: 4]`` straight to ``u_tile_t`` and ties
 ``scan_out[12:0]`` to 0. The chains are stitched after the first placement.
-The top's own 10,042 flops (9,684 on ``clk``, 358 on ``cfg_clk``) need at
-least ten chains of 1,000 on ``clk``. Twelve are used, which the placement of
-the thirteen-chain flow (commit 93768f5) stitched at 807 flops each. Each
-tile stitches its 3,854 flops into four chains of 963 and 964 (run 006). Shift runs at
-100 MHz on both clocks.
+The top's own 10,047 flops (9,684 on ``clk``, 363 on ``cfg_clk``, run 168)
+need at least ten chains of 1,000 on ``clk``. Twelve are used, of 807 flops
+each in run 168. Each tile stitches its 3,854 flops into four chains of 963
+and 964 (run 010). Shift runs at 100 MHz on both clocks.
 
 10 Power
 ========
@@ -658,20 +657,22 @@ script adds the tile's worst drop to the top's drop at the tile's pins and
 checks the 3%.
 
 The sign-off's static drop at TT, with the activity of the bench's
-workload, is listed in the following table.
+workload, is listed in the following table for both grades.
 
-=================================  ===========================  ===================
-Figure                             Drop                         Source
-=================================  ===========================  ===================
-Tile, worst drop                   1.08 mV VDD, 1.04 mV VSS     run 006, sign-off
-Top, worst drop of either rail     7.38 mV (1.05%)              run 154, sign-off
-Top, worst at a tile's pins        1.41 mV VDD, 1.62 mV VSS     run 154, sign-off
-Summed at a tile's pins            2.67 mV (0.38%)              ``make checks``
-=================================  ===========================  ===================
+=======================================  ================  ================  ====================
+Figure                                   833 ps            941 ps            Source
+=======================================  ================  ================  ====================
+Tile, worst drop, VDD and VSS            1.50, 1.31 mV     1.33, 1.16 mV     run 010, sign-off
+Top, worst drop of either rail           8.34 mV (1.19%)   7.40 mV (1.06%)   run 168, sign-off
+Top at a tile's pins, VDD and VSS        1.44, 1.63 mV     1.28, 1.45 mV     ``make checks``
+Summed at a tile's pins                  2.94 mV (0.42%)   2.61 mV (0.37%)   ``make checks``
+=======================================  ================  ================  ====================
 
-Both levels are within their shares, and the sum is 0.38% of 0.7 V against
-the 3% limit. The buffer macros' power comes from their typical-only view,
-so the top's figures are estimates.
+Both levels are within their shares, and the largest sum, 0.42% of 0.7 V
+at 833 ps, is well inside the 3% limit. The summation reads the top's drop
+at each tile's pins from the sign-off of run 168 and the tile's worst drop
+from that of run 010. The buffer macros' power comes from their
+typical-only view, so the top's figures are estimates.
 
 10.1 Power Consumption
 ----------------------
@@ -681,30 +682,34 @@ TT, at each grade's period. It is given for the whole workload run, for its
 steady state (activation passes 3 to 7, the testbench's own rate window,
 1,024 cycles) and for its idle tail (both clocks running, no job in
 flight). The steady-state figure is what the chip should expect of a busy
-unit, the idle figure what it should expect of an idle one. The parts of
-release 2.1 are listed in the following table (mW); each window's tile
-figure is the tile's own run of that window.
+unit, the idle figure what it should expect of an idle one.
+
+The parts of release 2.2 (top run 168, tile run 010) are listed in the
+following table (mW). The sign-off counts a windowed top's tiles at zero,
+so each window's tile figure is the tile's own run of that window, added
+by the power record.
 
 ==================  =======  =======  =======  =======  =======  =======
 Part                833 ps                     941 ps
 ------------------  -------------------------  -------------------------
                     Whole    Steady   Idle     Whole    Steady   Idle
 ==================  =======  =======  =======  =======  =======  =======
-Top's own cells     49.67    57.84    22.29    43.99    51.22    19.76
+Top's own cells     50.32    58.64    22.38    44.56    51.92    19.84
 Tiles (8)           62.05    70.14    34.94    54.94    62.10    30.95
-Macros, model       21.63    27.60    1.03     19.26    24.55    1.03 
+Macros, model       21.62    27.59    1.03     19.26    24.54    1.03
 Macros, fixed       24.00    24.00    24.00    24.00    24.00    24.00
-Block               157.35   179.58   82.27    142.19   161.87   75.74
+Block               157.99   180.37   82.36    142.76   162.57   75.82
 ==================  =======  =======  =======  =======  =======  =======
 
 The sign-off adds the specification's 3 mW per buffer macro to the
 macro's own model, whose power is its clock-pin energy, so each macro
-counts twice in part. Most of the power is clock: register clock pins and
-clock trees are about 60% of a tile and 40% of the top's own cells. The
-clock gates of Section 7 therefore stop the tile's accumulator words, each
-written in one valid cycle of sixteen, and the buffer macros' clocks in
-the cycles without an access. An idle block still runs its clocks into the
-ungated registers of the feeder, the tiles' pipelines and the top's tree.
+counts twice in part. In release 2.0 most of the power was clock, since
+register clock pins and clock trees took about 60% of a tile and 40% of the
+top's own cells (run record 117). The clock gates of Section 7 therefore
+stop the tile's accumulator words, each written in one valid cycle of
+sixteen, and the buffer macros' clocks in the cycles without an access. An
+idle block still runs its clocks into the ungated registers of the feeder,
+the tiles' pipelines and the top's tree.
 
 11 Floorplan
 ============
@@ -732,7 +737,8 @@ Rounded up, this gave 48.384 x 97.200 um (4,702.9 um2), and the routed
 tile ended at 54.4% (run 005). The width is therefore rounded to the
 nearest step instead: 27 steps and 173 row pairs give an outline of
 46.656 x 93.420 um (4,358.6 um2, height over width 2.002). The routed tile
-of run 006 fills it to 59.1%, within two points of the target.
+of run 006 filled it to 59.1%, within two points of the target, and Section
+12 gives the current release's figure.
 
 Every pin lies on the south edge of the tile's own frame, facing the feeder,
 on M3 and M5 tracks at a 0.144 um slot pitch, in the order that the
@@ -836,11 +842,17 @@ Level          Outline (um)                Area (um2)    Commit
 ``wgu``        304.128 x 304.560           92,625.2      eb0d5ae (run 127)
 =============  ==========================  ============  =================
 
-The one RTL change after the freeze is in release 1.2. The ID register's
-lowest byte, the revision (0x01), is made by eight metal-programmable bit
-cells in ``wgu_cfg_regs`` instead of a constant, so that a later change in
-metal only can set the revision (Section 11.4). The value read is
-unchanged.
+Three RTL changes were made after the freeze, as listed below.
+
+* Release 1.2 makes the ID register's lowest byte, the revision (0x01), from
+  eight metal-programmable bit cells in ``wgu_cfg_regs`` instead of a
+  constant, so that a later change in metal only can set the revision
+  (Section 11.4). The value read is unchanged.
+* Release 2.1 clocks each tile accumulator word and each buffer pair's
+  macros through their own clock gates (Section 7).
+* Release 2.2 mends the configuration block. A START or ARM accepted as a
+  core reset starts takes effect after it (Section 8.2), and a START on a
+  full queue while a stream is not armed is refused (Section 3.3).
 
 11.4 Spare and Revision Cells
 -----------------------------
@@ -874,8 +886,9 @@ database. The top's clusters cover every part of the core where cells can
 stand, and every unit's area holds at least one. The tile's clusters stand
 on a regular grid over its whole area. Spare gates are kept by every
 repair. Spare flops are left free, so that the clock tree builder takes
-them as sinks, and they sit in no scan chain. At the top a cluster beside
-``cfg_clk`` logic holds a second flop on ``cfg_clk``. Spares take at most 2%
+them as sinks, and they sit in no scan chain. A cluster holds a flop for
+each clock whose registers stand near it, so at the top a cluster beside
+``cfg_clk`` logic holds a flop on ``cfg_clk``. Spares take at most 2%
 of a level's own cell area, and cell figures say whether they count
 spares. Top spares are named ``spare_top_*`` and tile spares
 ``spare_tile_*``.
@@ -900,35 +913,19 @@ Figure                         Planned (ceiling)      Measured
 =============================  =====================  ================================
 wgu_tile, first synthesis      13,000 cells           12,980 cells, 3,864 flops
                                (26,000)               (run 001)
-wgu_tile, synthesis of the                            12,890 cells, 3,854 flops
-frozen RTL                                            (runs 005 and 006)
-wgu_tile, routed                                      14,848 cells, 59.1%, SLVT 5.1%
-                                                      (run 006, release 1.1)
-wgu_tile, routed with spares                          15,187 cells with 144 spares,
-                                                      15,043 without, 60.0%, SLVT
-                                                      6.5% (run 007, release 1.2)
+wgu_tile, synthesis                                   10,848 cells, 3,854 flops
+                                                      (run 010)
+wgu_tile, routed                                      13,001 cells with 336 spares,
+                                                      12,665 without, 56.3%, SLVT
+                                                      4.6% (run 010)
 wgu own, first synthesis       41,000 cells           41,652 cells, 11,035 flops
                                (82,000)               (run 101, RTL before the freeze)
-wgu own, synthesis of the                             40,799 cells, 10,042 flops
-frozen RTL                                            (run 127); 40,781 cells with
-                                                      the revision cells (run 155)
-wgu own, routed                                       60,285 cells, 60.3% of the core
-                                                      with tiles and macros, SLVT
-                                                      14.1% (run 154, release 1.1;
-                                                      68,578 in run 127)
-wgu own, routed with spares                           63,961 cells with 943 spares,
-                                                      63,018 without, 60.5% of the
-                                                      core, SLVT 9.3% (run 155,
-                                                      release 1.2)
-wgu_tile, synthesis at 833 ps                         12,934 cells (run 009,
-                                                      release 2.0)
-wgu_tile, routed at 833 ps                            15,155 cells with 144 spares,
-                                                      15,011 without, 59.5%, SLVT
-                                                      5.2% (run 009, release 2.0)
-wgu own, synthesis at 833 ps                          42,126 cells (run 158)
-wgu own, routed at 833 ps                             65,660 cells with 944 spares,
-                                                      64,716 without, SLVT 19.7%
-                                                      (run 158, release 2.0)
+wgu own, synthesis                                    42,613 cells, 10,047 flops
+                                                      (run 168)
+wgu own, routed                                       66,096 cells with 943 spares,
+                                                      65,153 without, 60.8% of the
+                                                      core with tiles and macros,
+                                                      SLVT 19.1% (run 168)
 =============================  =====================  ================================
 
 The estimates made before synthesis were 24,000 cells and about 3,000 flops
@@ -936,21 +933,21 @@ for the tile, and 18,000 cells and about 5,500 flops for the top's own logic
 (25,000 to 30,000 cells from the stage widths). The tile came out at about
 half of its estimate with a third more flops, and the top's own logic at
 more than twice its estimate, with some 10,000 flops. Placement, the clock
-tree and repair added some 28,000 cells of port, repair, clock and hold
-buffers to the top in release 1.0 (run 127), some 19,500 in release
-1.1 (run 154, run record 109) and some 22,200 in release 1.2 (run 155, run
-record 111) and some 22,500 in release 2.0 (run 158, run record 114),
-spares not counted. Spares take 0.59% of the tile's own cell
-area and 1.12% of the top's (Section 11.4). Section 1 cites the tile's first synthesis
-(12,980 cells, run 001). The sign-off judges the synthesis of the frozen
-RTL (12,890 cells, runs 005 and 006).
+tree and repair add some 1,800 cells to the tile (run 010) and some 22,500
+cells of port, repair, clock and hold buffers to the top (run 168), spares
+not counted. At the top they added some 28,000 in release 1.0 (run 127)
+and between 19,500 and 22,500 in releases 1.1 to 2.0 (run records 109, 111
+and 114). Spares take 1.48% of the tile's own cell area and 1.09% of the
+top's (Section 11.4). The sign-off's size check judges each level's current
+synthesis against the ceiling.
 
 Timing is closed at SS, 0.63 V, 100 C with 5% OCV, 28 ps setup and 10 ps hold
-uncertainty, and hold is also met at FF. Release 2.0 closes both levels at
-833 ps and signs each layout off at 833 ps and 941 ps (Section 7.1): setup
-at SS keeps at least +10 ps at 833 ps and +25 ps at 941 ps at each level and
-on every flat path, hold at FF +5 ps at each level and +3 ps flat. The buffer macro has a typical view
-only, so it carries a 10% derate and figures that depend on it are
+uncertainty, and hold is also met at FF. Both levels are closed at 833 ps,
+and each layout is signed off at 833 ps and 941 ps (Section 7.1). The
+targets are a setup slack at SS of at least +10 ps at 833 ps and +25 ps at
+941 ps at each level and on every flat path, and a hold slack at FF of at
+least +5 ps at each level and +3 ps flat. The buffer macro has a typical
+view only, so it carries a 10% derate and figures that depend on it are
 estimates. At most 35% of the cells at each level are SLVT. The port budgets
 are listed in the following table, as delay outside the block, at both
 speed grades.

@@ -46,7 +46,7 @@ clock-pin energy and the limits' 3 mW (record 117).
 | Spare cells | a spare of each kind within 20 um (tile), 30 um (top) | tile 336 within 10.0 um (1.48%); top 942 within 25.7 um (1.10%) | same | tile 336 within 10.0 um (1.48%); top 943 within 26.0 um (1.09%) | same | `make checks` |
 | Revision | metal-programmable, reads 0x01 | 0x01; two nets on M4 | same | 0x01; nets on M1 to M3 | same | 168 |
 | Metal-only trials at 833 ps | six sign-off checks each | tile passed, setup +24.9 ps (`runs/trial_wgu_tile_g1200.txt`); top passed, +17.1 / +3.8 ps unchanged (`runs/trial_wgu_g1200.txt`) | -- | tile: run 010's (record 119); top: patch applied to run 168 and its bench passed (`make trial-top`), sign-off not run | -- | records 119, 121 |
-| Die, outlines, pins, pin order | frozen | unchanged (LEF check) | same | unchanged (LEF check) | same | 010, 168 |
+| Die, outlines, pins, pin order | frozen | unchanged (LEF check) | same | die, outlines and pin order unchanged; 69 AXI4-Lite and `irq` pins at other places or layers within their group (integration notes, Section 9.1) | same | 010, 168 |
 | Bench throughput | 256 per cycle | 256 | 256 | 256 | 256 | -- |
 | Scan chains | at most 1,000 flops each, flushed | 45 chains flushed | same | 45 chains flushed | same | `make checks` |
 
@@ -132,6 +132,12 @@ Open items and weaknesses (release 2.2):
   reset ends.
 - Flat hold across the tile pins is +4.8 ps (bar +3 ps), against +7.1 ps
   in release 2.1.
+- The pin placer keeps each pin group's edge, region and order but not its
+  exact places: 69 of the 107 AXI4-Lite and `irq` pins lie at other places
+  or layers than in release 2.1 (x from 247.1 to 254.0 um on the north
+  edge), so the chip must take release 2.2's LEF (integration notes,
+  Section 9.1). Earlier releases moved pins the same way (298 from release
+  2.0 to 2.1), which their "unchanged" rows did not say.
 - Carried over from release 2.1: the rtl check's 24 compare points on
   random simulation; mutants 20, 93, 97 and part of 99 rest on reading; the
   buffer macro's typical-only view and missing GDS; the tile's Liberty views
