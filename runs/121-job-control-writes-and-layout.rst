@@ -179,10 +179,20 @@ made to win the 0.4 mW back; both misses stand in ``signoff/pending``.
 The top's own leakage is 0.154 mW (run 160: 0.161 mW) and its SLVT share
 19.1% (19.4%).
 
+Release bars
+============
+
+``signoff run NAME.toml --release``, each into its own folder, on commit
+953b78d (design, flow, constraints and views as at 3fb5c53): ``wgu_g1200``
+and ``wgu`` SIGNOFF PASS with 31 checks each, the record compared with
+``runs/signoff.csv`` (``runs/release_wgu_g1200.txt``,
+``runs/release_wgu.txt``). This closes the top's release bars at 941 ps,
+which release 2.1 had left unrun.
+
 Not run
 =======
 
-The release bars (``signoff run --release``) of either level, ``make
+The tile's release bars (they passed on run 010 in release 2.1), ``make
 signoff`` in a clean clone, and the six sign-off checks of the top's
 metal-only trial on run 168 were not run in the time left; ``make
 trial-top`` applied the trial's patch to a copy of run 168 (9 nets

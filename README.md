@@ -31,7 +31,7 @@ clock-pin energy and the limits' 3 mW (record 117).
 | Power, idle (clocks running, no job) | given | 82.3 mW (-31%): macro clocks stopped | 75.7 mW (-30%) | 82.4 mW (-31%) | 75.8 mW (-30%) | records 119, 120, 121 |
 | Power by part: top's own, 8 tiles, macros (model + fixed) | adds up to the total within 1% | 49.7, 62.1, 21.6 + 24.0 mW | 44.0, 54.9, 19.3 + 24.0 mW | 50.3, 62.1, 21.6 + 24.0 mW | 44.6, 54.9, 19.3 + 24.0 mW | `runs/power_*.txt` |
 | Sign-off, tile | SIGNOFF PASS, release bars | PASS (28, `wgu_tile_g1200`); release bars passed (29) | PASS (28, `wgu_tile`); release bars passed (29) | PASS (28, `wgu_tile_g1200`); release bars of run 010 passed in 2.1 (29) | PASS (28, `wgu_tile`); release bars of run 010 passed in 2.1 (29) | 010, record 121 |
-| Sign-off, top | SIGNOFF PASS, release bars | PASS (30, `wgu_g1200`); release bars passed (31) | PASS (30, `wgu`); release bars not run | PASS (30, `wgu_g1200`); release bars not run | PASS (30, `wgu`); release bars not run | 160, 168, record 121 |
+| Sign-off, top | SIGNOFF PASS, release bars | PASS (30, `wgu_g1200`); release bars passed (31) | PASS (30, `wgu`); release bars not run | PASS (30, `wgu_g1200`); release bars passed (31) | PASS (30, `wgu`); release bars passed (31) | 160, 168, record 121 |
 | Setup at SS, tile | 833 ps: +10 ps; 941 ps: +25 ps | +31.2 ps | +139.2 ps | +31.2 ps | +139.2 ps | 010 |
 | Setup at SS, top | 833 ps: +10 ps; 941 ps: +25 ps | +17.1 ps | +71.1 ps | +20.1 ps | +74.1 ps | 160, 168 |
 | Hold at FF | +5 ps at each level | tile +5.7, top +3.8 ps (missed; sign-off passes; a metal-only hold trial reached +4.5 ps, record 120) | tile +5.7, top +3.8 ps (missed) | tile +5.7, top +6.6 ps (met) | tile +5.7, top +6.6 ps (met) | 010, 168 |
@@ -92,7 +92,10 @@ cycles, utilization 56.3%, SLVT 4.6% and 19.1%, spares, the hand-off LEF,
 the scan shift of the 45 chains and the reset with unknowns. `make tests`
 passed (7 runs and 6 proofs). The eight power windows ran again with the
 power check alone, and `make power-tables` wrote `runs/power_2.2_*.txt`
-(record 121). A dry run of `.ci/run` on commit 953b78d in a fresh clone with an
+(record 121). The top's release bars (`signoff run --release`, own
+folders) passed at both grades with 31 checks each, the record compared
+(`runs/release_wgu_g1200.txt`, `runs/release_wgu.txt`). A dry run of
+`.ci/run` on commit 953b78d in a fresh clone with an
 empty HOME passed (exit 0) in 1,293 s, beside the power windows and the
 release runs.
 
@@ -118,10 +121,9 @@ Open items and weaknesses (release 2.2):
   port budgets read on the wires the flow repairs more (against run 160:
   hold +851 cells, rebuffering +714, scan chain +565;
   `runs/cells_2.2_top.txt`).
-- Not run for release 2.2: the release bars (`signoff run --release`) of
-  either level, `make signoff` in a clean clone, and the top trial's sign-off
-  checks. The tile's release bars passed on the same tile layout in
-  release 2.1.
+- Not run for release 2.2: `make signoff` in a clean clone, the tile's
+  release bars (they passed on the same tile layout in release 2.1), and
+  the top trial's sign-off checks.
 - Two new survivors of the top's mutant draw (13 and 102) lie in the
   mended logic, where the locked testbench never goes; the configuration
   unit bench fails on each (`signoff/pending`).
@@ -201,8 +203,9 @@ checks at 833 ps. The power record of release 2.1 is
 Release runs (record 120, on commit a5f2fb0, whose design, flow and view
 files are those of 25bcb5c): `signoff run --release` passed for
 `wgu_tile_g1200` and `wgu_tile` (29 checks each) and `wgu_g1200` (31
-checks) (`runs/release_*.txt`); the top's release bars at 941 ps (`wgu`)
-were not run. In a fresh clone of a5f2fb0 with an empty build folder, `make signoff`
+checks) (`runs/release_wgu_tile*.txt`, and the top's in the history of
+`runs/` at dc04efb); the top's release bars at 941 ps (`wgu`) were not run
+for release 2.1. In a fresh clone of a5f2fb0 with an empty build folder, `make signoff`
 rebuilt both levels and gave SIGNOFF PASS `wgu_tile` and `wgu_tile_g1200`
 (29 checks each) and `wgu` and `wgu_g1200` (31 each, record included),
 with figures equal to the recorded runs, and the power windows; and its own
@@ -548,7 +551,7 @@ the ASAP7 platform files of the installed OpenROAD flow.
 | `make power-windows` | the windows' start and end at each grade, from a probe run of the workload, written into the windowed configurations |
 | `make checks` | the own checks: scan shift, reset with unknowns, feeder latency, utilization, SLVT share, summed static drop and flat timing at each grade, the hand-off LEF against the layouts, spare reach and the revision |
 | `make tile-endpoints`, `make top-endpoints` | every setup endpoint of a level's final database under `ENDPOINT_SLACK_PS`, timed in the flow at the layout grade, sorted into classes of paths (records 113 and 114) |
-| `make trial-tile`, `make trial-top` | the metal-only trials on copies of the released layouts, each in its own build folder; `make trial-tile-signoff` and `make trial-top-signoff` judge them |
+| `make trial-tile`, `make trial-top` | the metal-only trials on copies of the released layouts, each in its own build folder; `make trial-tile-signoff` and `make trial-top-signoff` judge them (the top's hold trial of record 120 runs at commit dc04efb) |
 | `make tests` | the reference model against its hand-worked cases, and the unit benches of the configuration block, the feeder pipelines, the tile (`COLUMNS` 2 and 1) and a two-job smoke run of the top, and the formal proofs that answer surviving mutants (`tests/formal`) |
 | `make ci` | the test command, which CI runs through `.ci/run`: sign-off's lock, design, bench, mutants and coverage checks at both levels, the lock, design and bench checks of the 1.2 GHz grade's configurations, the flow through placement with its early sign-off, and `make tests` |
 
