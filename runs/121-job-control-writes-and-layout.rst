@@ -1,6 +1,6 @@
-====================================================================
-121: job-control writes mended, the top laid out again (runs 163-166)
-====================================================================
+========================================================================
+121: job-control writes mended, the top laid out again (runs 163 to 168)
+========================================================================
 
 Two faults of the configuration block (``wgu_cfg_regs``) were mended in
 one RTL change, and the top was laid out again with it. The tile is
