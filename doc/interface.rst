@@ -373,7 +373,7 @@ in the following table.
    * - START while CORE_RESET is 1
      - Held off until CORE_RESET reads 0.
    * - START or ARM handshake on the edges where ``rst_n`` is first sampled low
-     - Completes with OKAY and takes effect once the core has left reset (Section 6.1).
+     - Completes with OKAY and takes effect once the core has left reset (Section 6.1), unless it is a START refused under Section 4.1.
    * - Write to PASSES, SIGNS, JOB_FLAGS or a seed while a START waits over a core reset
      - Held off until the START has reached the core.
    * - Write of CONTROL with START = 0
@@ -425,12 +425,15 @@ to CONTROL, ACT_STREAM or GRAD_STREAM can therefore still complete with OKAY
 on f, if that is a ``cfg_clk`` edge, or on the next ``cfg_clk`` edge after f.
 A START or ARM whose handshake comes on f - 1 or later waits in the
 configuration domain and takes effect exactly once, on the first edge at
-which the core takes requests after the reset (Section 6.3). A START keeps
-the values staged at its handshake, and an ARM the DISCARD written with it.
-While a START waits, QUEUE_FULL reads 1 and writes to PASSES, SIGNS,
-JOB_FLAGS and the seeds are held off. A START or ARM whose handshake came
-earlier has reached the core by f and is discarded with the core state, as a
-queued job is. No other write to CONTROL, ACT_STREAM or GRAD_STREAM completes
+which the core takes requests after the reset (Section 6.3). A START
+refused under Section 4.1 gets SLVERR and queues nothing on these edges too.
+A START keeps the values staged at its handshake, and an ARM the DISCARD
+written with it. While a START waits, QUEUE_FULL reads 1 and writes to
+PASSES, SIGNS, JOB_FLAGS and the seeds are held off. A START or ARM that
+still waits from an earlier core reset and would take effect after f waits
+over this one too. Any other START or ARM whose handshake came earlier has
+reached the core by f and is discarded with the core state, as a queued job
+is. No other write to CONTROL, ACT_STREAM or GRAD_STREAM completes
 until the reset has ended.
 
 An event raised on f - 1 or later is dropped. One raised earlier and not yet
